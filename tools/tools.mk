@@ -1,0 +1,33 @@
+PNR := laypnr -threads $(THREADS) -exit
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
+
+# account of the failing paths after placement
+PLACE_HOOKS := tools/hooks/failing_paths.tcl
+export POST_PLACE_TCL := $(PLACE_HOOKS)
+
+$(BUILD)/synth/rrc.v: $(BUILD)/synth/inputs.sha
+	@echo "synth: $(BUILD)/synth/log.txt"
+	@rm -rf $(BUILD)/synth/stages $(BUILD)/synth/hints
+	@gatesyn tools/synth.tcl $(BUILD)/synth $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/synth/log.txt 2>&1 \
+	  || (tail -30 $(BUILD)/synth/log.txt; exit 1)
+	@grep -m1 'cells$$' $(BUILD)/synth/cells.rpt
+
+$(BUILD)/eqcheck/inputs.sha: $(BUILD)/place/rrc.odb $(RTL_FILES) tools/eqcheck.sh FORCE
+	$(stamp)
+
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+	@rm -f $@
+	bash tools/eqcheck.sh $(BUILD)/eqcheck $(BUILD)/place/rrc.v $(BUILD)/synth/hints $(RTL_FILES)
+	@touch $@
+
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_ARGS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@for test in $(BENCH_ARGS); do \
+	  echo "bench $$test"; \
+	  poppy sim -I tb -I tb/models $(RTL_FILES) tb/models/*.sv tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$test \
+	    > $(BUILD)/bench/$${test#+test=}.log 2>&1 || { tail -20 $(BUILD)/bench/$${test#+test=}.log; exit 1; }; \
+	done
