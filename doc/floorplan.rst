@@ -1,0 +1,252 @@
+=============
+rrc floorplan
+=============
+
+The block is one flat rectangle, twice as tall as it is wide, with the long
+edge to the west where both forwarded buses enter. The nine SRAMs stand in the
+middle in one column block, the request table above the shadow table, and the
+log SRAM sits in the north-east corner. Logic fills the bands around them in
+the order of the data flow: capture, FIFOs and parsers in the west band,
+tracker compare logic in the channels between the SRAM columns, write buffer
+and event unit in the east, the AHB slave along the north edge and the scan
+ports along the south edge.
+
+The floorplan is built by ``flow/floorplan.tcl`` with the settings in
+``flow/settings.tcl``. The figures on this page come from ``make floorplan``
+and ``make place`` on the RTL as of this revision (93,020 synthesized cells,
+20,376 flops). They are recomputed by every run, because the outline follows
+the synthesized area until the RTL is frozen.
+
+Outline
+=======
+
+The core area is the area of the standard cells with the scan flops swapped
+in, plus the taps and the SRAMs, divided by the starting utilization of 53%.
+Every ``DFFHQNx1``, ``x2`` and ``x3`` counts as its ``SDFHx1``, ``x2`` or
+``x3`` twin, which is 0.0729 um2 larger. The width is the square root of half
+the core area, rounded to the site width (0.054 um), and the height is twice
+the width, rounded to a row count of 4 modulo 8. That row count puts the top
+edge of the core, and so the pins of the log SRAM flush with it, on the M4
+tracks. The die adds 1.08 um on every side for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells with scan flops
+     - 15,693 um2
+   * - taps and end caps (4,200 cells of 0.029 um2)
+     - 122 um2
+   * - SRAMs (8 x 16.72 x 42.0 plus 33.25 x 46.8)
+     - 7,174 um2
+   * - core
+     - 147.258 x 294.840 um (43,418 um2, 1,092 rows)
+   * - die
+     - 149.418 x 297.000 um
+   * - utilization at the floorplan
+     - 53.1%
+
+Macros
+======
+
+Every SRAM of the kit has all its pins on its left edge, on M4, so each one
+must face a channel. The two tables are built alike. Ways 0 and 1 form the
+left column and are mirrored about the vertical axis (MY), so that their pins
+face east. Ways 2 and 3 form the right column, unmirrored, with their pins
+facing west. The 12 um channel between the columns takes all four ways' pins,
+the tag compare and the way select. The way order follows the instance names,
+way 0 at the top of the left column.
+
+The log SRAM is placed flush with the north and east edges of the core,
+unmirrored, so its pins face west into the north band. The table block stands
+one channel (12 um) west of the log SRAM, which leaves the west band wider
+than the east band for the two parsers.
+
+The free height is shared equally between the north band, the middle channel
+between the tables and the south band. SRAM positions are snapped to 2.16 um
+in y, which is a multiple of both the row height (0.27 um) and the M4 pitch
+(0.048 um), so that every SRAM pin lies on an M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - west band (capture, FIFO, parsers)
+     - 1.08 to 56.54
+     - full height
+   * - request table, left column (MY)
+     - 57.618 to 74.338
+     - 168.48 to 252.48
+   * - request table, right column (R0)
+     - 86.346 to 103.066
+     - 168.48 to 252.48
+   * - shadow table, left column (MY)
+     - 57.618 to 74.338
+     - 43.20 to 127.20
+   * - shadow table, right column (R0)
+     - 86.346 to 103.066
+     - 43.20 to 127.20
+   * - log SRAM (R0)
+     - 115.074 to 148.324
+     - 249.12 to 295.92
+   * - north band, middle channel, south band
+     - 
+     - 43.44, 41.28 and 42.12 high
+
+Halos and channels
+==================
+
+Rows are cut 1.08 um (4 rows, 20 sites) around every SRAM, so no cell is
+placed against an SRAM edge. The channel between the columns is 12.008 um wide
+after snapping, which leaves rows of 9.828 um between the halos.
+
+Each SRAM of the tables has 74 inputs (address, enable, write and 64 data
+bits). Hold repair may need about five buffers on each, which is 370
+``BUFx2`` cells of 0.0729 um2, or 27 um2 an SRAM. Two SRAMs share each 42 um
+stretch of channel, whose rows hold 413 um2, so the hold buffers take 13% of
+it and the rest is left to the compare logic. The 138 signal pins on each
+side of such a stretch use 138 of its 875 M4 tracks. The log SRAM's 264 inputs
+would need 96 um2 of hold buffers, which the open north band provides.
+
+Pins
+====
+
+Signal pins are placed one by one, evenly spaced along their stretch of edge,
+with each clock in the middle of its bus. West and east pins are on M4, north
+and south pins on M5, both layers whose preferred direction crosses the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - Stretch
+     - Pitch
+   * - west, north half
+     - M4
+     - ``fclk_m2s`` (middle), ``m2s_rst_n``, ``m2s_valid``, ``m2s_lane0`` to ``m2s_lane3``
+     - 139
+     - 4 um from the middle to 4 um from the top
+     - 1.02 um
+   * - west, south half
+     - M4
+     - ``fclk_s2m`` (middle), ``s2m_rst_n``, ``s2m_valid``, ``s2m_lane0`` to ``s2m_lane3``
+     - 139
+     - 4 um from the bottom to 4 um from the middle
+     - 1.02 um
+   * - east
+     - M4
+     - ``core_clk`` (middle), ``core_rst_n``, ``evt_ready``, ``evt_valid``, ``evt_data``
+     - 68
+     - 120 um about the middle, below the log SRAM
+     - 1.79 um
+   * - north
+     - M5
+     - ``hclk`` (middle) and the AHB-Lite ports
+     - 88
+     - from 4 um to 4 um west of the log SRAM
+     - 1.23 um
+   * - south
+     - M5
+     - ``scan_en`` (middle), ``scan_in[i]`` beside ``scan_out[i]``, chain 0 in the west
+     - 33
+     - 4 um from each corner
+     - 4.42 um
+
+The supply pins are the M7 straps of the power grid.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.27 (VDD and VSS alternate)
+   * - M5
+     - vertical straps, VDD and VSS pairs 0.072 um apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, pairs 0.096 um apart
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544
+     - 10.8
+   * - M5 over each SRAM
+     - vertical straps down to the SRAM's M4 supply pins
+     - 0.12
+     - 2.7
+
+The rails reach M5 through stacked vias, and M5, M6 and M7 are joined where
+they cross. The V6 cuts between M6 and M7 are placed on a 0.078 um pitch,
+because the default arrays break the cut spacing rule. The SRAM grid stops
+0.54 um outside each SRAM, half the row halo, so the rails next to an SRAM
+still reach a strap. Tap cells are placed every 25 um along the rows, with end
+caps at the ends of every row piece.
+
+Scan
+====
+
+After the floorplan, every ``DFFHQN`` flop is replaced by its ``SDFH`` twin
+under the same name, with ``SE`` on ``scan_en``. After global placement the
+flops are stitched into 16 chains by location, each within one clock domain
+as found by tracing its clock pin back through clock gates to a clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0, 1
+     - ``fclk_m2s``
+     - 634 to 635
+   * - 2, 3
+     - ``fclk_s2m``
+     - 634 to 635
+   * - 4
+     - ``hclk``
+     - 110
+   * - 5 to 15
+     - ``core_clk``
+     - 1,608 to 1,612
+
+A domain is cut into vertical strips of equal flop count, from west to east in
+chain order. Each chain runs up the west half of its strip and down the east
+half, row band by row band, so both its ends are near the south edge. A chain
+that would end on the first stage of a synchronizer takes another flop last,
+so that ``scan_out`` never shows a metastable stage. The scan enable is
+buffered as a tree by the placement repair.
+
+Routing layers
+==============
+
+Signals and clocks are routed on M2 to M7. M1 carries the rails and the cell
+pins, and nothing is routed or placed above M7.
+
+Checks
+======
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the floorplan
+and placed DEF files. It fails unless the utilization with scan flops is
+within 1% of the target, the outline is 2:1 with the long edge west, every
+SRAM is fixed, inside the core, overlapping nothing, turned as above and fed
+by M4 to M5 vias of both supplies, no row or cell lies within the halo, every
+pin is on its edge, half and layer with each clock in the middle of its bus,
+the 16 chains trace from ``scan_in`` to ``scan_out`` in one domain each with
+the counts above and no synchronizer first stage last, and nothing lies above
+M7.
