@@ -1,0 +1,57 @@
+include = "signoff/rrc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rrc/synth/rrc.v"
+def = "build/rrc/final/rrc.def"
+gds = "build/rrc/final/rrc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_m2s.write_pointer", "u_fifo_m2s.read_pointer", "u_fifo_s2m.write_pointer", "u_fifo_s2m.read_pointer"]
+reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_m2s.g_entry*", "u_fifo_s2m.g_entry*"]
+reason = "FIFO entries are read only below the synchronized write pointer, and are not rewritten until the synchronized read pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "m2s_rst_n", "s2m_rst_n"]
+to = ["u_fifo_m2s.u_sync_core_reset.stage1", "u_fifo_s2m.u_sync_core_reset.stage1", "u_ahb_regs.u_sync_core_ready.stage1",
+      "u_fifo_m2s.u_sync_write_reset.stage1", "u_fifo_s2m.u_sync_write_reset.stage1"]
+modes = ["func"]
+reason = "each reset reaches the other side of its FIFO, and core_rst_n the AHB status, only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.request_address", "u_reg_bridge.request_write", "u_reg_bridge.request_data", "u_reg_bridge.acknowledge_data"]
+reason = "the request bundle is held while the request is high and taken after the synchronized request, the read data is held while the acknowledge is high and taken after the synchronized acknowledge"
