@@ -39,7 +39,10 @@ module rrc
 
   logic core_rst;
 
-  assign core_rst = !core_rst_n;
+  // core reset registered once, so that its 450 ps input budget ends at one flop and not at the tables
+  always_ff @(posedge core_clk) begin
+    core_rst <= !core_rst_n;
+  end
 
   // chains are stitched after placement
   assign scan_out = '0;

@@ -54,7 +54,7 @@ package rrc_pkg;
   localparam int CNT_DUPLICATE_TAGS = 23;
 
   // write buffer depth, 16 to 48
-  localparam int WB_DEPTH = 32;
+  localparam int WB_DEPTH = 16;
 
   // messages of a flit that passed, from a parser to the tracker
   typedef struct packed {

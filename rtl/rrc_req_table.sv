@@ -124,7 +124,8 @@ module rrc_req_table (
   logic [2:0] expired_q;
 
   // unit clock gate
-  assign unit_enable = rst || insert_now || lookup_now || |pair_valid_q || |rest_valid_q || compare_valid_q || lookup_valid || queue_busy || |event_pending_q || event_valid || |reads_q || |untracked_q || |expired_q || timer_run;
+  assign unit_enable = rst || insert_now || lookup_now || |pair_valid_q || |rest_valid_q || compare_valid_q || queue_busy
+                       || lookup_valid || event_valid || |event_pending_q || |reads_q || |untracked_q || |expired_q || timer_run;
 
   rrc_clock_gate u_clock_gate (
     .clk(clk),
