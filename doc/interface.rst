@@ -199,7 +199,15 @@ beats is checked. A group whose CRC fails is discarded without an event, the
 next beat is discarded as well (a slip, counted), and a new group starts after
 it. The first group whose CRC passes locks the direction and is processed as a
 flit. While locked, a flit whose CRC fails raises a CRC error and is discarded,
-and four failures in a row return the direction to hunting. A locked direction
+and four failures in a row return the direction to hunting. A slip is counted
+when its group fails. The locking group counts as a flit. A flit that is a
+format error counts as a flit and ends a run of CRC failures.
+
+A beat that carries the lost-beat mark starts a new group as its beat 0, and
+the partial group before it is discarded without a CRC error. In the first
+flit that passes after a discard, data slots from slot 0 onward that no open
+message claims are taken as the rest of a lost message and skipped, not
+reported as a format error. A locked direction
 that receives an idle stream stays locked.
 
 Discarding a flit discards its messages and aborts the open message of its
@@ -227,7 +235,9 @@ Order of messages
 Messages take effect in the order in which their flits pass CRC in the core
 clock domain, and within a flit in slot order. For two flits of different
 directions that pass CRC within three core cycles of each other, the order
-between them is free. Apart from that window, a DRS finds every MemRd whose
+between them is free. Within that window a DRS may miss a MemRd and be an
+orphan, and an NDR may miss a MemWr and be an NDR orphan. A MemWr and an NDR
+released in the same cycle are taken in that order. Apart from that window, a DRS finds every MemRd whose
 flit passed CRC before it, and an NDR every MemWr whose last data flit passed
 before it.
 
@@ -247,6 +257,9 @@ the DRS body is later checked. With no matching entry the DRS is an orphan:
 ORPHANS counts it and an ORPHAN event is raised. With two or more matching
 entries (a tag reused while the block still held it) every matching entry is
 removed, DUPLICATE_TAGS and UNCHECKED count it, and no event is raised.
+Orphans and duplicates are counted at the lookup, and an abort of the DRS
+body does not undo the count. A matched DRS whose body is aborted is dropped
+without a count.
 
 A read that gets no DRS expires between T and 2T core cycles after its insert,
 where T is READ_TIMEOUT times 256. It is removed and counted in READS_EXPIRED.
@@ -255,7 +268,7 @@ READ_TIMEOUT = 0 disables expiry.
 Write buffer
 ------------
 
-A MemWr whose body passes is tracked in the write buffer (32 entries) with its
+A MemWr whose body passes is tracked in the write buffer (16 entries) with its
 tag, line and signature. An NDR completes the oldest uncompleted tracked write
 of its tag and is counted in NDR_MATCHED. An NDR that finds none is counted in
 NDR_ORPHANS and raises no event. A write is completed when its NDR has arrived
@@ -268,8 +281,15 @@ When a MemWr finds every entry in use, the entry that drained first is freed.
 When no drained entry exists, the write is not tracked: WRITES_UNTRACKED counts
 it, UNTRACKED_WRITE is raised, and the line's shadow entry is removed. A write
 that has not drained WRITE_TIMEOUT times 256 to twice that many core cycles
-after it was tracked is removed, counted in WRITES_EXPIRED, and the line's
-shadow entry is removed. WRITE_TIMEOUT = 0 disables expiry.
+after it was tracked (the sweep may add up to 40 cycles) is removed, counted
+in WRITES_EXPIRED, and the line's shadow entry is removed. The next write of
+its line then waits for the expired write's predecessor. WRITE_TIMEOUT = 0
+disables expiry.
+
+When a write is lost (not tracked, expired, or its M2S content lost), the
+older undrained writes of its line are poisoned: each removes the line's
+shadow entry when it drains, instead of writing it, so that no value older
+than the lost write is left in the shadow table.
 
 Shadow table
 ------------
@@ -313,7 +333,13 @@ on every line.
 
 For the ORPHAN event, a DRS whose tag is absent during the time T after M2S
 content was lost is counted in ORPHANS but raises no event, because its MemRd
-may have been lost.
+may have been lost. Each loss starts that time again, and READ_TIMEOUT = 0
+gives no such time.
+
+The order of drains and losses is kept by a 16-bit stamp that advances in
+each cycle with a drain or a loss. A read that lives longer than 32,768 such
+steps may be judged against the wrong stamps, which the default READ_TIMEOUT
+keeps out of reach.
 
 Outcome of two messages on one resource
 ---------------------------------------
@@ -417,15 +443,18 @@ The timestamp of an event is that of the flit that caused it: the number of
 core cycles from the end of core reset to the cycle in which the flit's last
 beat left its FIFO. For BEATS_LOST it is the marked beat's. With the queue
 empty and ``evt_ready`` high, the event is on the port at most nine core cycles
-after its timestamp. With CONTROL.EVENT_ENABLE = 0 events are counted but
-neither sent nor logged.
+after its timestamp. With CONTROL.EVENT_ENABLE = 0 new events are counted but
+neither sent nor logged, and events already queued are still sent. Fields
+that an event kind does not carry are zero.
 
 Log
 ===
 
 Each event is written to the log when it leaves the queue for the port, if
 CONTROL.LOG_ENABLE = 1. The log is a ring of 64 records of 256 bits, written
-at LOG_STATUS.NEXT, which then advances modulo 64.
+at LOG_STATUS.NEXT, which then advances modulo 64. The first record after core
+reset has sequence number 0, and WRAPPED is set when the 64th record is
+written.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +483,11 @@ Registers
 
 The slave accepts 32-bit aligned accesses (``hsize`` = 2, ``haddr[1:0]`` = 0).
 Other sizes, unaligned addresses and unmapped addresses get an ERROR response.
-IDLE and BUSY transfers get OKAY with no wait state. Registers at 0x000 to
-0x00C answer without wait states. Registers from 0x100 up are in the core
+IDLE and BUSY transfers get OKAY with no wait state. ID, STATUS and SCRATCH
+answer without wait states, and 0x00C is unmapped. Registers from 0x100 up are in the core
 clock domain and answer after a few wait states. They get ERROR while the core
-is in reset. Writes to read-only registers are ignored.
+is in reset, writes to their read-only registers included. Writes to
+read-only registers are otherwise ignored.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +628,14 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
    * - Reset low
      - Effect
    * - ``core_rst_n``
-     - Every core register, table valid bit, counter, the log pointer, the
+     - The core logic leaves reset one cycle after ``core_rst_n`` is first
+       sampled high, and the timestamp is 0 in that cycle. Every core register, table valid bit, counter, the log pointer, the
        event queue and both parsers are reset, and ``evt_valid`` is low. Both
        FIFOs are emptied and drop every beat until three forwarded-clock cycles
        after ``core_rst_n`` rises. Core registers answer ERROR until
        STATUS.CORE_READY is 1, which is within three ``hclk`` cycles after
-       ``core_rst_n`` rises. The timestamp counts from 0 in the first cycle
-       after reset.
+       ``core_rst_n`` rises. COUNTER_CLEAR clears a count made in the same
+       cycle.
    * - ``m2s_rst_n``
      - The M2S capture registers and FIFO are reset and drop every beat while
        the reset is low. The M2S parser is reset within three core cycles,

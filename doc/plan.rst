@@ -105,21 +105,25 @@ Request table
 -------------
 
 Four ``rrc_sram_256x64`` hold the ways. Word: ``{tag[15:8], line[39:0],
-drain_stamp[15:0]}``. The 1,024 valid bits and 1,024 age bits are flops. An
-insert picks its way at release from the valid bits (way k preferred for slot
-k), sets the valid bit at once, and waits in an eight-entry queue for its SRAM
-write. A lookup reads the four ways at the set of its tag, compares the tag
-against the queue in the same cycle, and registers both. No insert is written
-in a cycle in which a lookup reads. A lookup and an insert of the same flit
-cycle see the insert first (M2S before S2M). The age bits are swept one set a
-cycle. Each sweep round starts every READ_TIMEOUT x 256 cycles; an entry found
-valid and old is expired, and every valid entry becomes old. An insert clears
-the age bit.
+drain_stamp[15:0]}``. The 1,024 valid bits and 1,024 age bits are flops. Inserts
+are allocated two a cycle, slots 0 and 1 in the cycle after the release and
+slots 2 and 3 in the next, each from the valid bits of its set (way k
+preferred for slot k). The valid bit is set at allocation and the insert waits
+in an eight-entry queue, which has two SRAM write ports and lets entries leave
+out of order. A lookup reads the four ways of its set at edge 3, compares the
+tag against the queue in the same cycle, registers both, and reports at edge
+4. No insert is written in a cycle in which a lookup reads. A DRS may
+therefore miss a MemRd released up to three cycles before it, which the
+interface allows. The age bits are swept one set a cycle, in rounds of 256
+cycles that start every READ_TIMEOUT x 256 cycles. An entry found valid and
+old is expired, and every valid entry becomes old. An insert clears the age
+bit, and the sweep timer stops while the table is empty.
 
 Write buffer
 ------------
 
-WB_DEPTH entries of flops (32). An entry holds tag, line, signature, state
+WB_DEPTH entries of flops (16, the low end of the accepted 16 to 48, which
+brings the block nearest its planned size). An entry holds tag, line, signature, state
 (pending, completed, drained), the index of the previous entry of its line
 still undrained, the drain stamp and the displaced signature. A new MemWr
 links to the youngest undrained entry of its line. An NDR completes the oldest
@@ -136,7 +140,8 @@ read for a DRS header, a drain (read, then write the matching or a victim way),
 or a purge (read, then clear the valid bit). Operations on one set are kept in
 order with a bypass from a pending write.
 
-The drain counter D (16 bits) numbers the drains. Every insert stores D in its
+The stamp counter D (16 bits) advances once in every cycle with a drain or a
+loss, and everything in that cycle takes the value from before the step. Every insert stores D in its
 request-table word. A drained entry stores the value of D at its drain. For a
 DRS, the allowed signatures are the shadow signature read at the header, the
 signatures of the undrained write-buffer entries of the line, and the own and
