@@ -73,18 +73,27 @@
   "bench": {
     "top": "rrc_tb",
     "files": [
+      "tb/rrc_tb_pkg.sv",
       "tb/rrc_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [
-      "tests/cases/*"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=saturation",
+      "+test=errors",
+      "+test=races",
+      "+test=resets",
+      "+test=offset",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,674 @@
+  // assert a forwarded reset at a beat of the stream and release it at another, then
+  // find from the recorded beats how many slips the parser needs
+  static task link_reset(input int dir, input int assert_beat, input int release_beat, output int slips);
+    int lock_beat;
+    reset_assert_at[dir] = assert_beat;
+    reset_release_at[dir] = release_beat;
+    while (reset_assert_at[dir] >= 0 || reset_release_at[dir] >= 0) @(posedge core_clk);
+    while (recorded[dir].size() < 80) @(posedge core_clk);
+    record_beats[dir] = 1'b0;
+    slips = hunt_slips(dir, 0, lock_beat);
+    if (slips < 0) fail($sformatf("%s reset: no flit boundary in the beats after the release", dir == M2S ? "m2s" : "s2m"));
+    note($sformatf("%s reset: low at cycle %0d for %0d fclk cycles, released at beat %0d, %0d slips expected",
+                   dir == M2S ? "m2s" : "s2m", reset_assert_edge[dir] - release_edge, reset_hold[dir], release_beat, slips));
+    engine_messages[dir] = 1'b1;
+    if (dir == M2S) m2s_loss_edge = core_edges;
+  endtask
+
+  // hresetn pulse over a core register write in its wait states
+  static task hreset_pulse(input int first_access);
+    fork
+      ahb_transfer(1'b1, A_READ_TIMEOUT, 32'd3);
+      begin
+        repeat (3) @(posedge hclk);
+        bus_hresetn = 1'b0;
+      end
+    join
+    repeat (20) @(posedge hclk);
+    @(posedge hclk);
+    bus_hresetn = 1'b1;
+    case (first_access)
+      0: ahb_transfer(1'b1, A_SCRATCH, 32'hcafe_0001, 3'd2, 2'b10, 1'b1);
+      1: ahb_transfer(1'b0, A_SCRATCH, 32'h0, 3'd2, 2'b10, 1'b1);
+      default: ahb_transfer(1'b0, A_CONTROL, 32'h0, 3'd2, 2'b10, 1'b1);
+    endcase
+  endtask
+
+  static task run_resets();
+    int plant;
+    int slips;
+    int expected_slips [2];
+    int allowed_low [2];
+    int allowed_high [2];
+    int lock_beat;
+    int ready_time;
+    int release_time;
+    logic [31:0] data;
+    logic [31:0] flits_before;
+    watchdog_ns = 100000.0;
+    all_resets();
+    reg_write(A_READ_TIMEOUT, 32'd2);
+    reg_write(A_WRITE_TIMEOUT, 32'd2);
+    engine_setup_lines();
+    read_percent = 30;
+    write_percent = 16;
+    ndr_percent = 60;
+    max_outstanding = 24;
+    reset_hold = '{20, 40};
+    read_latency = 40;
+    read_latency_spread = 120;
+    write_latency = 40;
+    write_latency_spread = 60;
+    expiry_hold = 1400;
+    expected_slips = '{0, 0};
+    snapshot_all();
+    start_streams(1'b1, 1'b1);
+    wait_cycles(1200);
+    plant_mismatch(plant);
+    wait_cycles(200);
+
+    // m2s reset in the middle of a flit, released at beat 2 of a flit; the shadow table is
+    // emptied, so a line known before it returns wrong data unchecked
+    link_reset(M2S, 1, 2, slips);
+    expected_slips[M2S] += slips;
+    wait_cycles(1200);
+    plant_mismatch(plant);
+    plant_mismatch(plant, 2, 0, reset_assert_edge[M2S] - 100);
+    wait_cycles(200);
+
+    // s2m reset, released at beat 1: the lost DRS and NDR leave reads and writes to expire
+    link_reset(S2M, 2, 1, slips);
+    expected_slips[S2M] += slips;
+    wait_cycles(600);
+    plant_mismatch(plant, 1, m2s_loss_edge + 20, reset_assert_edge[S2M] - 100);
+    wait_cycles(200);
+
+    // answer everything, let the orphaned entries expire, then compare
+    engine_messages[M2S] = 1'b0;
+    drain_engine(4000);
+    wait_cycles(1200);
+    check_events("forwarded resets");
+    read_counters();
+    check_engine_counters("forwarded resets", tally_planted, tally_planted);
+    expect_count("forwarded resets", C_M2S_SLIPS, expected_slips[M2S]);
+    expect_count("forwarded resets", C_S2M_SLIPS, expected_slips[S2M]);
+    expect_count("forwarded resets", C_M2S_CRC_ERRORS, 0);
+    expect_count("forwarded resets", C_S2M_CRC_ERRORS, 0);
+    expect_count("forwarded resets", C_M2S_FORMAT_ERRORS, 0);
+    expect_count("forwarded resets", C_S2M_FORMAT_ERRORS, 0);
+    expect_count("forwarded resets", C_M2S_BEATS_LOST, 0);
+    expect_count("forwarded resets", C_S2M_BEATS_LOST, 0);
+    print_counters("forwarded resets");
+    note($sformatf("forwarded resets: expiries %0d+%0d reads, %0d+%0d writes", tally_read_expiry,
+                   tally_read_expiry_unsure, tally_write_expiry, tally_write_expiry_unsure));
+    if (tally_read_expiry == 0 || tally_write_expiry == 0)
+      fail("forwarded resets: the s2m reset lost no DRS header or no NDR, nothing was shown to expire");
+
+    // core reset in mid-traffic
+    engine_messages[M2S] = 1'b1;
+    wait_cycles(600);
+    engine_damage(M2S, core_edges);
+    engine_damage(S2M, core_edges);
+
+    // a counter read waits in its wait states when the core reset falls: it must end
+    fork
+      ahb_transfer(1'b0, A_COUNTERS + 12'(4 * C_READS), 32'h0);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        want_core_rst_n = 1'b0;
+      end
+    join
+    note($sformatf("core reset: the counter read in flight ended with %s", ahb_error ? "ERROR" : "OKAY"));
+    wait_cycles(4);
+    ahb_transfer(1'b0, A_CONTROL, 32'h0);
+    if (!ahb_error) fail("core reset: CONTROL answered OKAY while the core was in reset");
+    ahb_transfer(1'b0, A_COUNTERS, 32'h0);
+    if (!ahb_error) fail("core reset: a counter answered OKAY while the core was in reset");
+    reg_read(A_STATUS, data);
+    if (data[0] !== 1'b0) fail("core reset: STATUS.CORE_READY is 1 during the core reset");
+    reg_expect(A_ID, ID_VALUE, "core reset");
+    wait_cycles(20);
+    recorded[M2S].delete();
+    recorded[S2M].delete();
+    record_beats = '{1'b1, 1'b1};
+    fork
+      core_release();
+      begin
+        // the documented behaviour of the first access: ERROR until CORE_READY, else the value
+        while (core_rst_n !== 1'b1) @(posedge hclk);
+        release_time = int'(time_ns());
+        ahb_transfer(1'b0, A_CONTROL, 32'h0, 3'd2, 2'b10, 1'b1);
+        if (!ahb_error && ahb_rdata !== 32'h3) fail($sformatf("core reset: first CONTROL access read 0x%08h", ahb_rdata));
+        ready_time = -1;
+        for (int k = 0; k < 10 && ready_time < 0; k++) begin
+          reg_read(A_STATUS, data);
+          if (data[0]) ready_time = int'(time_ns());
+        end
+        if (ready_time < 0) fail("core reset: STATUS.CORE_READY did not rise");
+        else if (real'(ready_time - release_time) > 8.0 * hclk_period)
+          fail($sformatf("core reset: CORE_READY seen %0d ns after the release", ready_time - release_time));
+      end
+    join
+    counter_base = '{default: 32'h0};
+    flits_base = flits_sent;
+    reg_expect(A_CONTROL, 32'h3, "after core reset");
+    reg_expect(A_READ_TIMEOUT, 32'h40, "after core reset");
+    reg_expect(A_WRITE_TIMEOUT, 32'h40, "after core reset");
+    reg_expect(A_LOG_STATUS, 32'h0, "after core reset");
+    read_counters();
+    for (int n = C_READS; n < NUM_COUNTERS; n++) expect_count("after core reset", n, 0);
+    while (recorded[M2S].size() < 80 || recorded[S2M].size() < 80) @(posedge core_clk);
+    record_beats = '{1'b0, 1'b0};
+    for (int dir = 0; dir < 2; dir++) begin
+      allowed_low[dir] = 1000;
+      allowed_high[dir] = -1;
+      for (int start = 0; start < 4; start++) begin
+        slips = hunt_slips(dir, start, lock_beat);
+        if (slips >= 0 && slips < allowed_low[dir]) allowed_low[dir] = slips;
+        if (slips > allowed_high[dir]) allowed_high[dir] = slips;
+      end
+    end
+    reg_write(A_READ_TIMEOUT, 32'd2);
+    reg_write(A_WRITE_TIMEOUT, 32'd2);
+    m2s_loss_edge = core_edges;
+    engine_messages = '{1'b1, 1'b1};
+    wait_cycles(1500);
+    plant_mismatch(plant);
+    wait_cycles(300);
+
+    // hresetn alone, three times, with a different first access after each
+    reg_write(A_SCRATCH, 32'h1234_5678);
+    reg_read(A_COUNTERS + 12'(4 * C_M2S_FLITS), flits_before);
+    hreset_pulse(0);
+    if (ahb_error) fail("hresetn: the SCRATCH write in the first cycle got ERROR");
+    reg_expect(A_SCRATCH, 32'hcafe_0001, "hresetn, first-cycle write");
+    hreset_pulse(1);
+    if (ahb_error || ahb_rdata !== 32'h0) fail($sformatf("hresetn: first-cycle SCRATCH read gave 0x%08h, error %0d", ahb_rdata, ahb_error));
+    hreset_pulse(2);
+    if (ahb_error || ahb_rdata !== 32'h3) fail($sformatf("hresetn: first-cycle CONTROL read gave 0x%08h, error %0d", ahb_rdata, ahb_error));
+    reg_read(A_READ_TIMEOUT, data);
+    if (data !== 32'd2 && data !== 32'd3) fail($sformatf("hresetn: READ_TIMEOUT 0x%08h after an interrupted write", data));
+    reg_write(A_READ_TIMEOUT, 32'd2);
+    reg_read(A_COUNTERS + 12'(4 * C_M2S_FLITS), data);
+    if (data <= flits_before) fail("hresetn: M2S_FLITS did not keep counting");
+    wait_cycles(600);
+    plant_mismatch(plant);
+    wait_cycles(200);
+
+    engine_messages[M2S] = 1'b0;
+    drain_engine(4000);
+    wait_cycles(1200);
+    stop_streams();
+    check_events("core and AHB resets");
+    read_counters();
+    check_engine_counters("core and AHB resets", tally_planted, tally_planted);
+    expect_count("core and AHB resets", C_M2S_SLIPS, allowed_low[M2S], allowed_high[M2S]);
+    expect_count("core and AHB resets", C_S2M_SLIPS, allowed_low[S2M], allowed_high[S2M]);
+    expect_count("core and AHB resets", C_M2S_CRC_ERRORS, 0);
+    expect_count("core and AHB resets", C_S2M_CRC_ERRORS, 0);
+    expect_count("core and AHB resets", C_M2S_FORMAT_ERRORS, 0);
+    expect_count("core and AHB resets", C_S2M_FORMAT_ERRORS, 0);
+    print_counters("core and AHB resets");
+    check_log("resets");
+  endtask
+
+  // registers run
+  static task expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string label);
+    ahb_transfer(write, address, 32'hdead_beef, size);
+    if (!ahb_error) fail($sformatf("%s: %s of 0x%03h size %0d got OKAY, expected ERROR", label, write ? "write" : "read", address, size));
+  endtask
+
+  static task fill_set(input logic [7:0] index);
+    int edge_number;
+    for (int k = 0; k < 4; k++) put_memrd(tag_in_set(index, 8'(k + 1)), {32'h0700_0000, index});
+    send_slots(M2S, edge_number);
+  endtask
+
+  static task untracked_reads(input int count, input bit sent, input bit logged, input bit optional = 1'b0);
+    int edge_number;
+    logic [15:0] tag;
+    logic [39:0] line;
+    logic [15:0] tags [$];
+    logic [39:0] lines [$];
+    for (int k = 0; k < count; k++) begin
+      tag = tag_in_set(full_set, 8'(5 + full_high % 251));
+      line = {32'h0800_0000 + 32'(full_high), full_set};
+      full_high++;
+      put_memrd(tag, line, 6'(k), 6'(k));
+      tags.push_back(tag);
+      lines.push_back(line);
+      if (tags.size() == 4 || k == count - 1) begin
+        send_slots(M2S, edge_number);
+        if (sent) begin
+          foreach (tags[i]) expect_event(K_UNTRACKED_READ, M2S, tags[i], lines[i], edge_number, optional, 0, 0, logged);
+        end
+        tags.delete();
+        lines.delete();
+      end
+    end
+  endtask
+
+  static task run_registers();
+    logic [31:0] data;
+    logic [31:0] count_before;
+    int edge_number;
+    logic [39:0] line;
+    watchdog_ns = 60000.0;
+    all_resets();
+
+    // reset values
+    reg_expect(A_ID, ID_VALUE, "reset value");
+    reg_expect(A_STATUS, 32'h1, "reset value");
+    reg_expect(A_SCRATCH, 32'h0, "reset value");
+    reg_expect(A_CONTROL, 32'h3, "reset value");
+    reg_expect(A_READ_TIMEOUT, 32'h40, "reset value");
+    reg_expect(A_WRITE_TIMEOUT, 32'h40, "reset value");
+    reg_expect(A_COUNTER_CLEAR, 32'h0, "reset value");
+    reg_expect(A_LOG_STATUS, 32'h0, "reset value");
+    reg_expect(A_LOG_SELECT, 32'h0, "reset value");
+    for (int k = 0; k < 8; k++) reg_expect(A_LOG_DATA + 12'(4 * k), 32'h0, "reset value");
+    for (int n = 0; n < NUM_COUNTERS; n++) reg_expect(A_COUNTERS + 12'(4 * n), 32'h0, "reset value");
+
+    // wait states
+    ahb_transfer(1'b0, A_ID, 0);
+    if (ahb_waits != 0) fail($sformatf("ID answered with %0d wait states", ahb_waits));
+    ahb_transfer(1'b0, A_STATUS, 0);
+    if (ahb_waits != 0) fail($sformatf("STATUS answered with %0d wait states", ahb_waits));
+    ahb_transfer(1'b1, A_SCRATCH, 32'h0bad_f00d);
+    if (ahb_waits != 0) fail($sformatf("SCRATCH write took %0d wait states", ahb_waits));
+    ahb_transfer(1'b0, A_SCRATCH, 0);
+    if (ahb_waits != 0 || ahb_rdata !== 32'h0bad_f00d) fail("SCRATCH read back");
+    ahb_transfer(1'b0, A_CONTROL, 0);
+    if (ahb_waits > 24) fail($sformatf("CONTROL answered after %0d wait states", ahb_waits));
+    note($sformatf("core register read took %0d wait states", ahb_waits));
+
+    // idle and busy transfers
+    ahb_transfer(1'b0, A_CONTROL, 0, 3'd2, 2'b00);
+    if (ahb_error || ahb_waits != 0) fail("IDLE transfer did not get OKAY without wait states");
+    ahb_transfer(1'b1, A_COUNTERS, 0, 3'd2, 2'b01);
+    if (ahb_error || ahb_waits != 0) fail("BUSY transfer did not get OKAY without wait states");
+
+    // read-write bits
+    reg_write(A_SCRATCH, 32'hffff_ffff);
+    reg_expect(A_SCRATCH, 32'hffff_ffff, "SCRATCH");
+    reg_write(A_SCRATCH, 32'ha5a5_5a5a);
+    reg_expect(A_SCRATCH, 32'ha5a5_5a5a, "SCRATCH");
+    reg_write(A_CONTROL, 32'hffff_fffc);
+    reg_expect(A_CONTROL, 32'h0, "CONTROL reserved bits");
+    reg_write(A_CONTROL, 32'hffff_ffff);
+    reg_expect(A_CONTROL, 32'h3, "CONTROL");
+    reg_write(A_READ_TIMEOUT, 32'hffff_ffff);
+    reg_expect(A_READ_TIMEOUT, 32'hffff, "READ_TIMEOUT");
+    reg_write(A_READ_TIMEOUT, 32'h0001_5a5a);
+    reg_expect(A_READ_TIMEOUT, 32'h5a5a, "READ_TIMEOUT");
+    reg_write(A_WRITE_TIMEOUT, 32'hffff_ffff);
+    reg_expect(A_WRITE_TIMEOUT, 32'hffff, "WRITE_TIMEOUT");
+    reg_write(A_WRITE_TIMEOUT, 32'h0000_a5a5);
+    reg_expect(A_WRITE_TIMEOUT, 32'ha5a5, "WRITE_TIMEOUT");
+    reg_write(A_LOG_SELECT, 32'hffff_ffff);
+    reg_expect(A_LOG_SELECT, 32'h3f, "LOG_SELECT");
+    reg_write(A_LOG_SELECT, 32'h15);
+    reg_expect(A_LOG_SELECT, 32'h15, "LOG_SELECT");
+    reg_write(A_READ_TIMEOUT, 32'h40);
+    reg_write(A_WRITE_TIMEOUT, 32'h40);
+
+    // read-only registers ignore writes
+    reg_write(A_ID, 32'h0);
+    reg_expect(A_ID, ID_VALUE, "ID after a write");
+    reg_write(A_STATUS, 32'h0);
+    reg_expect(A_STATUS, 32'h1, "STATUS after a write");
+    reg_write(A_LOG_STATUS, 32'h7f);
+    reg_expect(A_LOG_STATUS, 32'h0, "LOG_STATUS after a write");
+    reg_read(A_LOG_DATA, data);
+    reg_write(A_LOG_DATA, ~data);
+    reg_expect(A_LOG_DATA, data, "LOG_DATA0 after a write");
+    reg_write(A_COUNTERS + 12'(4 * C_READS), 32'h55);
+    reg_expect(A_COUNTERS + 12'(4 * C_READS), 32'h0, "READS after a write");
+
+    // error responses, which change nothing
+    reg_write(A_SCRATCH, 32'h0000_1111);
+    expect_error(1'b1, A_SCRATCH, 3'd0, "byte");
+    expect_error(1'b1, A_SCRATCH, 3'd1, "halfword");
+    expect_error(1'b1, A_SCRATCH, 3'd3, "doubleword");
+    expect_error(1'b0, A_ID, 3'd0, "byte");
+    expect_error(1'b0, A_CONTROL, 3'd1, "halfword");
+    expect_error(1'b1, A_CONTROL, 3'd0, "byte");
+    expect_error(1'b0, A_COUNTERS, 3'd3, "doubleword");
+    expect_error(1'b1, 12'h009, 3'd2, "unaligned");
+    expect_error(1'b0, 12'h002, 3'd2, "unaligned");
+    expect_error(1'b0, 12'h101, 3'd2, "unaligned");
+    expect_error(1'b1, 12'h102, 3'd2, "unaligned");
+    expect_error(1'b0, 12'h203, 3'd2, "unaligned");
+    expect_error(1'b0, 12'h00c, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h010, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h0fc, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h118, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h11c, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h140, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h1fc, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h260, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h300, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h800, 3'd2, "unmapped");
+    expect_error(1'b0, 12'hffc, 3'd2, "unmapped");
+    reg_expect(A_SCRATCH, 32'h0000_1111, "SCRATCH after refused writes");
+    reg_expect(A_CONTROL, 32'h3, "CONTROL after refused writes");
+
+    // the log ring wraps, and its records hold the events
+    reg_write(A_READ_TIMEOUT, 32'h0);
+    lock_both();
+    fill_set(full_set);
+    untracked_reads(70, 1'b1, 1'b1);
+    line = 40'h09_8765_4321;
+    put_memwr(16'h3001, line, 32'h3001);
+    flush(M2S, edge_number);
+    put_ndr(16'h3001);
+    flush(S2M, edge_number);
+    put_memrd(16'h3101, line);
+    flush(M2S, edge_number);
+    put_drs(16'h3101, 32'h3002);
+    flush(S2M, edge_number);
+    expect_event(K_MISMATCH, S2M, 16'h3101, line, edge_number, 1'b0, signature(payload_of(32'h3002)),
+                 signature(payload_of(32'h3001)));
+    wait_cycles(40);
+    check_events("log ring");
+    check_log("log ring");
+
+    // enables
+    reg_write(A_CONTROL, 32'h1);
+    untracked_reads(2, 1'b1, 1'b0);
+    wait_cycles(40);
+    reg_write(A_CONTROL, 32'h0);
+    untracked_reads(2, 1'b0, 1'b0);
+    wait_cycles(40);
+    reg_write(A_CONTROL, 32'h2);
+    untracked_reads(2, 1'b0, 1'b0);
+    wait_cycles(40);
+    reg_write(A_CONTROL, 32'h3);
+    untracked_reads(2, 1'b1, 1'b1);
+    wait_cycles(40);
+    check_events("enables");
+    check_log("enables", 8);
+    read_counters();
+    if (counter_now[C_READS_UNTRACKED] !== 32'd78) fail($sformatf("READS_UNTRACKED %0d, expected 78", counter_now[C_READS_UNTRACKED]));
+
+    // counter clear: only bit 0 clears, and a counter cleared while it counts reads low
+    reg_write(A_COUNTER_CLEAR, 32'h0);
+    reg_write(A_COUNTER_CLEAR, 32'h2);
+    reg_expect(A_COUNTERS + 12'(4 * C_READS_UNTRACKED), 32'd78, "after COUNTER_CLEAR writes without bit 0");
+    reg_write(A_COUNTER_CLEAR, 32'h1);
+    reg_expect(A_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR");
+    for (int n = 0; n < NUM_COUNTERS; n++) reg_expect(A_COUNTERS + 12'(4 * n), 32'h0, "after COUNTER_CLEAR");
+    start_streams(1'b0, 1'b0);
+    wait_cycles(1000);
+    reg_read(A_COUNTERS + 12'(4 * C_S2M_FLITS), count_before);
+    reg_write(A_COUNTER_CLEAR, 32'h1);
+    reg_read(A_COUNTERS + 12'(4 * C_S2M_FLITS), data);
+    if (count_before < 200 || data > 40) fail($sformatf("counter clear under traffic: S2M_FLITS %0d before, %0d after", count_before, data));
+    stop_streams();
+    reg_expect(A_LOG_STATUS, 32'(8'h40 | ((70 + 1 + 2) % 64)), "LOG_STATUS at the end");
+  endtask
+
+  static task set_ready(input logic value);
+    want_ready = value;
+    wait_cycles(1);
+  endtask
+
+  static task run_backpressure();
+    int first;
+    int delivered;
+    watchdog_ns = 100000.0;
+    all_resets();
+    reg_write(A_READ_TIMEOUT, 32'h0);
+    lock_both();
+    fill_set(full_set);
+    wait_cycles(40);
+    snapshot_all();
+
+    // ready low for a long stretch: ten events wait and all arrive
+    set_ready(1'b0);
+    first = port_events.size();
+    untracked_reads(10, 1'b1, 1'b1);
+    wait_cycles(300);
+    if (port_events.size() != first) fail("an event left the port while evt_ready was low");
+    set_ready(1'b1);
+    wait_cycles(60);
+    check_events("ready low");
+    read_counters();
+    expect_count("ready low", C_EVENTS_DROPPED, 0);
+    expect_count("ready low", C_READS_UNTRACKED, 10);
+
+    // forty events against a full queue: the ones that find it full are dropped and counted
+    snapshot_all();
+    set_ready(1'b0);
+    first = port_events.size();
+    untracked_reads(40, 1'b1, 1'b1, 1'b1);
+    wait_cycles(200);
+    set_ready(1'b1);
+    wait_cycles(80);
+    check_events("queue overflow");
+    delivered = port_events.size() - first;
+    read_counters();
+    note($sformatf("queue overflow: %0d of 40 events delivered", delivered));
+    if (delivered < 16) fail($sformatf("queue overflow: only %0d events delivered, the queue holds 16", delivered));
+    expect_count("queue overflow", C_EVENTS_DROPPED, 40 - delivered);
+    expect_count("queue overflow", C_READS_UNTRACKED, 40);
+    check_log("queue overflow");
+
+    // random ready with a steady trickle of events: every one arrives once
+    snapshot_all();
+    ready_random = 1'b1;
+    for (int k = 0; k < 120; k++) begin
+      untracked_reads(1 + (k % 2), 1'b1, 1'b1);
+      wait_cycles(8 + int'(rand32() % 12));
+    end
+    ready_random = 1'b0;
+    set_ready(1'b1);
+    wait_cycles(80);
+    check_events("random ready");
+    read_counters();
+    expect_count("random ready", C_EVENTS_DROPPED, 0);
+    expect_count("random ready", C_READS_UNTRACKED, 180);
+    check_log("random ready");
+
+    // events of both tracker sides in the same cycles: a mismatch beside four untracked reads
+    snapshot_all();
+    ready_random = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      logic [39:0] line;
+      int edge_m2s;
+      int edge_s2m;
+      logic [15:0] tags [4];
+      logic [39:0] lines [4];
+      logic [511:0] payload;
+      line = {32'h0a00_0000 + 32'(k), 8'(8'h40 + k)};
+      put_memwr(16'h6000 + 16'(k), line, 32'h6000 + 32'(k));
+      flush(M2S, edge_m2s);
+      put_ndr(16'h6000 + 16'(k));
+      flush(S2M, edge_s2m);
+      put_memrd(16'h6100 + 16'(k), line);
+      flush(M2S, edge_m2s);
+      payload = payload_of(32'h6f00 + 32'(k));
+      void'(push_flit(S2M, make_flit(s_empty(), s_empty(), s_empty(), s_tag(T_DRS, 16'h6100 + 16'(k)))));
+      for (int j = 0; j < 4; j++) begin
+        tags[j] = tag_in_set(full_set, 8'(5 + full_high % 251));
+        lines[j] = {32'h0800_0000 + 32'(full_high), full_set};
+        full_high++;
+      end
+      wait_sent(S2M);
+      edge_s2m = core_edges + 8;
+      void'(push_flit(M2S, make_flit(s_header(T_MEMRD, tags[0], lines[0]), s_header(T_MEMRD, tags[1], lines[1]),
+                                     s_header(T_MEMRD, tags[2], lines[2]), s_header(T_MEMRD, tags[3], lines[3])),
+                      0, 0, 0, edge_s2m + (k % 8) - 1));
+      void'(push_flit(S2M, make_flit(s_data(payload, 0), s_data(payload, 1), s_data(payload, 2), s_data(payload, 3)),
+                      0, 0, 0, edge_s2m));
+      wait_both_sent();
+      for (int j = 0; j < 4; j++) expect_event(K_UNTRACKED_READ, M2S, tags[j], lines[j], -1);
+      expect_event(K_MISMATCH, S2M, 16'h6100 + 16'(k), line, -1, 1'b0, signature(payload), signature(payload_of(32'h6000 + 32'(k))));
+      wait_cycles(40);
+    end
+    ready_random = 1'b0;
+    set_ready(1'b1);
+    wait_cycles(80);
+    check_events("both tracker sides");
+    read_counters();
+    expect_count("both tracker sides", C_EVENTS_DROPPED, 0);
+    expect_count("both tracker sides", C_READS_UNTRACKED, 96);
+    expect_count("both tracker sides", C_MISMATCHES, 24);
+    check_log("both tracker sides");
+
+    // two events of one tracker side from one flit: MISMATCH and ORPHAN, then UNTRACKED_WRITE
+    // and UNTRACKED_READ; READ_TIMEOUT = 0 gives orphans no quiet time
+    snapshot_all();
+    ready_random = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      logic [39:0] line;
+      logic [511:0] payload;
+      logic [511:0] other;
+      int edge_number;
+      line = {32'h0b00_0000 + 32'(k), 8'(8'h80 + k)};
+      put_memwr(16'h6200 + 16'(k), line, 32'h6200 + 32'(k));
+      flush(M2S, edge_number);
+      put_ndr(16'h6200 + 16'(k));
+      flush(S2M, edge_number);
+      put_memrd(16'h6300 + 16'(k), line);
+      flush(M2S, edge_number);
+      payload = payload_of(32'h6e00 + 32'(k));
+      other = payload_of(32'h6d00 + 32'(k));
+      put(S2M, s_tag(T_DRS, 16'h6300 + 16'(k)));
+      for (int j = 0; j < 4; j++) put(S2M, s_data(payload, j));
+      put(S2M, s_tag(T_DRS, 16'h6400 + 16'(k)));
+      for (int j = 0; j < 4; j++) put(S2M, s_data(other, j));
+      flush(S2M, edge_number);
+      expect_event(K_MISMATCH, S2M, 16'h6300 + 16'(k), line, -1, 1'b0, signature(payload),
+                   signature(payload_of(32'h6200 + 32'(k))));
+      expect_event(K_ORPHAN, S2M, 16'h6400 + 16'(k), 0, -1);
+    end
+    for (int k = 0; k < WB_ENTRIES; k++) put_memwr(16'h6500 + 16'(k), {32'h0c00_0000 + 32'(k), 8'(k)}, 32'h6500 + 32'(k));
+    begin
+      int edge_number;
+      flush(M2S, edge_number);
+    end
+    for (int k = 0; k < 6; k++) begin
+      logic [511:0] payload;
+      logic [39:0] line;
+      int edge_number;
+      logic [15:0] tags [3];
+      logic [39:0] lines [3];
+      line = {32'h0d00_0000 + 32'(k), 8'(k)};
+      payload = payload_of(32'h6600 + 32'(k));
+      for (int j = 0; j < 3; j++) begin
+        tags[j] = tag_in_set(full_set, 8'(5 + full_high % 251));
+        lines[j] = {32'h0800_0000 + 32'(full_high), full_set};
+        full_high++;
+      end
+      put(M2S, s_header(T_MEMWR, 16'h6600 + 16'(k), line));
+      for (int j = 0; j < 4; j++) put(M2S, s_data(payload, j));
+      for (int j = 0; j < 3; j++) put(M2S, s_header(T_MEMRD, tags[j], lines[j]));
+      flush(M2S, edge_number);
+      expect_event(K_UNTRACKED_WRITE, M2S, 16'h6600 + 16'(k), line, edge_number);
+      for (int j = 0; j < 3; j++) expect_event(K_UNTRACKED_READ, M2S, tags[j], lines[j], edge_number);
+    end
+    for (int k = 0; k < WB_ENTRIES; k++) put_ndr(16'h6500 + 16'(k));
+    begin
+      int edge_number;
+      flush(S2M, edge_number);
+    end
+    ready_random = 1'b0;
+    set_ready(1'b1);
+    wait_cycles(80);
+    check_events("one side, two events");
+    read_counters();
+    expect_count("one side, two events", C_EVENTS_DROPPED, 0);
+    expect_count("one side, two events", C_MISMATCHES, 6);
+    expect_count("one side, two events", C_ORPHANS, 6);
+    expect_count("one side, two events", C_WRITES_UNTRACKED, 6);
+    expect_count("one side, two events", C_READS_UNTRACKED, 18);
+    expect_count("one side, two events", C_WRITES, 6 + WB_ENTRIES);
+    expect_count("one side, two events", C_NDR_MATCHED, 6 + WB_ENTRIES);
+    check_log("one side, two events");
+
+    // COUNTER_CLEAR clears EVENTS_DROPPED too
+    reg_write(A_COUNTER_CLEAR, 32'h1);
+    reg_expect(A_COUNTERS + 12'(4 * C_EVENTS_DROPPED), 32'h0, "EVENTS_DROPPED after COUNTER_CLEAR");
+    note($sformatf("largest unstalled event latency %0d cycles over %0d events", latency_max, latency_checked));
+  endtask
+
+  static task run_case(input int number);
+    string path;
+    logic [191:0] word;
+    int op;
+    int origin;
+    int end_pin;
+    int count;
+    logic [63:0] event_data;
+    bit event_optional;
+    bit event_logged;
+    int event_pin;
+    path = $sformatf("tests/cases/case_%02d.hex", number);
+    for (int i = 0; i < 2048; i++) case_words[i] = '0;
+    $readmemh(path, case_words);
+    all_resets();
+    noise_when_invalid = 1'b1;
+    for (int i = 0; i < 2048; i++) begin
+      word = case_words[i];
+      if (word[191:184] == 8'h02 && word[175:144] == 32'h0) reg_write(word[43:32], word[31:0]);
+    end
+    wait_cycles(10);
+    origin = core_edges + 20;
+    end_pin = -1;
+    count = 0;
+    for (int i = 0; i < 2048; i++) begin
+      word = case_words[i];
+      op = int'(word[191:184]);
+      if (op == 0) break;
+      count++;
+      case (op)
+        1: push_beat(int'(word[176]), 1'b1, word[135:0], -1, 1'b0, origin + int'(word[175:144]));
+        2: if (word[175:144] != 0) begin
+          fork
+            automatic logic [191:0] job = word;
+            begin
+              wait_until_edge(origin + int'(job[175:144]));
+              reg_write(job[43:32], job[31:0]);
+            end
+          join_none
+        end
+        3: begin
+          event_data = word[63:0];
+          event_optional = word[176];
+          event_logged = word[177];
+          event_pin = int'(word[175:144]);
+          word = case_words[i + 1];
+          expect_event(int'(event_data[63:60]), int'(event_data[59]), event_data[39:24], word[39:0],
+                       origin + event_pin, event_optional, word[71:40], word[103:72], event_logged,
+                       $sformatf("case %0d", number));
+        end
+        5: case_counters[int'(word[183:176])] = word[31:0];
+        6: end_pin = int'(word[175:144]);
+        default: ;
+      endcase
+    end
+    if (end_pin < 0) fail($sformatf("case %0d: no end record in %s", number, path));
+    wait_until_edge(origin + end_pin + 200);
+    wait_both_sent();
+    wait_cycles(40);
+    check_events($sformatf("case %0d", number));
+    read_counters();
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      if (counter_now[n] !== case_counters[n])
+        fail($sformatf("case %0d: %s is %0d, the model gives %0d", number, counter_name(n), counter_now[n], case_counters[n]));
+    end
+    check_log($sformatf("case %0d", number));
+    note($sformatf("case %0d: %0d records, %0d events", number, count, port_events.size()));
+  endtask
+
+  static task run_cases();
+    int total;
+    watchdog_ns = 150000.0;
+    manifest[0] = '0;
+    $readmemh("tests/cases/manifest.hex", manifest);
+    total = int'(manifest[0]);
+    if (total == 0) fail("no cases in tests/cases/manifest.hex");
+    for (int n = 0; n < total; n++) run_case(n);
+  endtask
