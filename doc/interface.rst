@@ -286,8 +286,8 @@ in WRITES_EXPIRED, and the line's shadow entry is removed. The next write of
 its line then waits for the expired write's predecessor. WRITE_TIMEOUT = 0
 disables expiry.
 
-When a write is lost (not tracked, expired, or its M2S content lost), the
-older undrained writes of its line are poisoned: each removes the line's
+When a write is lost (not tracked or expired), the older undrained writes of
+its line are poisoned, and when M2S content is lost every undrained write is: each removes the line's
 shadow entry when it drains, instead of writing it, so that no value older
 than the lost write is left in the shadow table.
 
@@ -299,7 +299,8 @@ lines, four ways by 256 sets, with the set given by ``line[7:0]``. A drain to a
 line that it does not hold takes a free way, else evicts a way chosen by a
 rotating pointer. All shadow entries are removed when M2S content is lost:
 when an M2S flit fails CRC while locked, when an M2S beat is lost, when an M2S
-flit is a format error, and when the M2S parser is reset.
+flit is a format error, and when the M2S parser is reset, by a core reset
+too.
 
 Checking a read return
 ----------------------
@@ -443,7 +444,8 @@ The timestamp of an event is that of the flit that caused it: the number of
 core cycles from the end of core reset to the cycle in which the flit's last
 beat left its FIFO. For BEATS_LOST it is the marked beat's. With the queue
 empty and ``evt_ready`` high, the event is on the port at most nine core cycles
-after its timestamp. With CONTROL.EVENT_ENABLE = 0 new events are counted but
+after its timestamp. Each cycle in which ``evt_ready`` is low or another event
+leaves the port adds one cycle to that bound. With CONTROL.EVENT_ENABLE = 0 new events are counted but
 neither sent nor logged, and events already queued are still sent. Fields
 that an event kind does not carry are zero.
 
@@ -487,7 +489,7 @@ IDLE and BUSY transfers get OKAY with no wait state. ID, STATUS and SCRATCH
 answer without wait states, and 0x00C is unmapped. Registers from 0x100 up are in the core
 clock domain and answer after a few wait states. They get ERROR while the core
 is in reset, writes to their read-only registers included. Writes to
-read-only registers are otherwise ignored.
+read-only registers are otherwise ignored, and reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
