@@ -7,6 +7,7 @@ module rrc_event_merge (
   input  logic second_valid,
   output rrc_pkg::event_t event_out,
   output logic event_valid,
+  output logic [1:0] dropped,
   output logic busy
 );
 
@@ -23,9 +24,12 @@ module rrc_event_merge (
   logic push_second;
   logic queue_tail;
   logic [1:0] push_count;
+  logic want_first;
+  logic want_second;
+  logic [1:0] space;
 
-  // The queue is served first, so events leave in arrival order. Each side raises at most four events in
-  // four cycles, which keeps the queue within two entries.
+  // The queue is served first, so events leave in arrival order. Four untracked reads and an untracked
+  // write in one flit overrun the two entries, so an event that finds no space is dropped and counted.
   always_comb begin
     take_queue = queue_count != '0;
     output_load = take_queue || first_valid || second_valid;
@@ -36,8 +40,11 @@ module rrc_event_merge (
     end else begin
       output_next = second_event;
     end
-    push_first = first_valid && take_queue;
-    push_second = second_valid && (take_queue || first_valid);
+    space = 2'd2 - queue_count + 2'(take_queue);
+    want_first = first_valid && take_queue;
+    want_second = second_valid && (take_queue || first_valid);
+    push_first = want_first && (space != 2'd0);
+    push_second = want_second && (space > 2'(push_first));
     queue_tail = queue_head ^ queue_count[0];
     push_count = 2'(push_first) + 2'(push_second);
   end
@@ -81,6 +88,14 @@ module rrc_event_merge (
     end
   end
 
-  assign busy = take_queue || event_valid;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= '0;
+    end else begin
+      dropped <= 2'(want_first && !push_first) + 2'(want_second && !push_second);
+    end
+  end
+
+  assign busy = take_queue || event_valid || (dropped != '0);
 
 endmodule

@@ -354,9 +354,13 @@ module rrc_event_unit
     end
   end
 
+  logic [3:0] dropped_total;
+
+  // drops here and in the tracker's side queues; eight in one cycle cannot happen, so the sum saturates
   always_comb begin
+    dropped_total = 4'(dropped) + 4'(count_add[CNT_EVENTS_DROPPED]);
     counter_add = count_add;
-    counter_add[CNT_EVENTS_DROPPED] = dropped;
+    counter_add[CNT_EVENTS_DROPPED] = dropped_total[3] ? 3'd7 : dropped_total[2:0];
   end
 
   rrc_counters u_counters (

@@ -418,6 +418,9 @@ module rrc_tracker (
   end
 
   // side events
+  logic [1:0] m2s_dropped;
+  logic [1:0] s2m_dropped;
+
   rrc_event_merge u_m2s_merge (
     .clk(gated_clk),
     .rst(rst),
@@ -427,6 +430,7 @@ module rrc_tracker (
     .second_valid(write_event_valid),
     .event_out(m2s_side_event),
     .event_valid(m2s_side_event_valid),
+    .dropped(m2s_dropped),
     .busy(m2s_busy)
   );
 
@@ -439,6 +443,7 @@ module rrc_tracker (
     .second_valid(mismatch_valid),
     .event_out(s2m_side_event),
     .event_valid(s2m_side_event_valid),
+    .dropped(s2m_dropped),
     .busy(s2m_busy)
   );
 
@@ -463,6 +468,7 @@ module rrc_tracker (
     check_count_add[CNT_ORPHANS] = {2'b00, count_q[2]};
     check_count_add[CNT_DUPLICATE_TAGS] = {2'b00, count_q[3]};
     check_count_add[CNT_UNCHECKED] = {1'b0, unchecked_q};
+    check_count_add[CNT_EVENTS_DROPPED] = 3'(m2s_dropped) + 3'(s2m_dropped);
   end
 
   assign count_add = table_count_add | buffer_count_add | check_count_add;
