@@ -504,6 +504,13 @@ class Rrc:
         self._event(time, kind, direction)
         if direction == M2S:
             self._content_lost(time)
+        else:
+            self._s2m_content_lost()
+
+    def _s2m_content_lost(self):
+        # a lost DRS or NDR can leave an entry that a later read of its tag meets: every line has a loss
+        self.seq += 1
+        self.global_loss = self.seq
 
     def _content_lost(self, time):
         for write in getattr(self, "buffer", []):

@@ -129,6 +129,7 @@ module rrc
   logic [31:0] timestamp;
   release_t m2s_release;
   release_t s2m_release;
+  logic s2m_content_lost;
   logic m2s_content_lost;
   event_t m2s_parser_event;
   event_t s2m_parser_event;
@@ -163,7 +164,7 @@ module rrc
     .read_idle_code(s2m_read_idle_code),
     .read_lost_mark(s2m_read_lost_mark),
     .release_out(s2m_release),
-    .content_lost(),
+    .content_lost(s2m_content_lost),
     .event_out(s2m_parser_event),
     .event_valid(s2m_parser_event_valid),
     .count_add(s2m_parser_count_add)
@@ -187,6 +188,7 @@ module rrc
     .m2s_release(m2s_release),
     .s2m_release(s2m_release),
     .m2s_content_lost(m2s_content_lost),
+    .s2m_content_lost(s2m_content_lost),
     .m2s_side_event(m2s_side_event),
     .m2s_side_event_valid(m2s_side_event_valid),
     .s2m_side_event(s2m_side_event),

@@ -9,6 +9,7 @@ module rrc_tracker (
   input  rrc_pkg::release_t s2m_release,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic m2s_content_lost,
+  input  logic s2m_content_lost,
   output rrc_pkg::event_t m2s_side_event,
   output logic m2s_side_event_valid,
   output rrc_pkg::event_t s2m_side_event,
@@ -124,7 +125,7 @@ module rrc_tracker (
   logic [NUM_COUNTERS-1:0][2:0] check_count_add;
 
   // unit clock gate
-  assign unit_enable = rst || m2s_content_lost || quiet_count != '0 || drs_header_now || |header_hold || lookup_valid || check_pending || check_done || drs_body_now || abort_now || body_held || stage_valid || mismatch_valid || |count_q || |unchecked_q || read_event_valid || write_event_valid || m2s_busy || s2m_busy;
+  assign unit_enable = rst || m2s_content_lost || s2m_content_lost || quiet_count != '0 || drs_header_now || |header_hold || lookup_valid || check_pending || check_done || drs_body_now || abort_now || body_held || stage_valid || mismatch_valid || |count_q || |unchecked_q || read_event_valid || write_event_valid || m2s_busy || s2m_busy;
 
   rrc_clock_gate u_clock_gate (
     .clk(clk),
@@ -218,7 +219,7 @@ module rrc_tracker (
     .rst(rst),
     .test_enable(test_enable),
     .drain_step(drain_done),
-    .content_lost(m2s_content_lost),
+    .content_lost(m2s_content_lost || s2m_content_lost),
     .first_valid(buffer_loss_valid),
     .first_group(buffer_loss_group),
     .second_valid(shadow_loss_valid),
