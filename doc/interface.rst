@@ -284,7 +284,8 @@ that has not drained WRITE_TIMEOUT times 256 to twice that many core cycles
 after it was tracked (the sweep may add up to 40 cycles) is removed, counted
 in WRITES_EXPIRED, and the line's shadow entry is removed. The next write of
 its line then waits for the expired write's predecessor. WRITE_TIMEOUT = 0
-disables expiry.
+disables expiry, which suits only a link that loses no S2M content, because a
+write whose NDR is lost then blocks its line.
 
 When a write is lost (not tracked or expired), the older undrained writes of
 its line are poisoned, and when M2S content is lost every undrained write is: each removes the line's
@@ -297,7 +298,10 @@ Shadow table
 The shadow table holds the signature of the last drained write of up to 1,024
 lines, four ways by 256 sets, with the set given by ``line[7:0]``. A drain to a
 line that it does not hold takes a free way, else evicts a way chosen by a
-rotating pointer. All shadow entries are removed when M2S content is lost:
+rotating pointer. Lost S2M content (a flit failing CRC while locked, a lost beat, a format
+error, or a reset of the S2M parser) records a loss on every line, because a
+lost DRS can leave an entry that a later read of its tag meets. All shadow
+entries are removed when M2S content is lost:
 when an M2S flit fails CRC while locked, when an M2S beat is lost, when an M2S
 flit is a format error, and when the M2S parser is reset, by a core reset
 too.

@@ -151,6 +151,107 @@ unknown when the header read missed, when the loss record of the line's group
 (``line[4:0]``) or the global loss record is at or after the insert stamp, or
 when an entry of the line drained after the insert displaced nothing.
 
+Protocol models
+===============
+
+The ordering rules of the tracker are checked by two Murphi models.
+``make model`` runs them through ``model/run_models.sh``, which generates each
+verifier with rumur, compiles it and runs it with four threads and a limit of
+300 s. A violated property, a time-out or a missing tool fails the run. The
+run is not part of CI.
+
+The message model (``model/rrc_messages.m``) has a host and a device as
+agents. The host issues MemRd and MemWr on two tags. The device applies the
+writes of a line in MemWr order, answers in any order, returns any value that
+memory held between a MemRd and its DRS, and in one rule returns a wrong
+value. The block has a request table of one set of two ways, a write buffer of
+two entries and a shadow table of one set of one way. Drain and loss stamps
+are kept as ranks against the insert stamps of live reads, so the counter
+never wraps. Three modes start from reset: M2S losses without expiry, expiry
+alone, and expiry with one lost DRS or NDR. The model checks that no MISMATCH
+is raised for a value that memory could return, that with a known old value
+the verdict follows the check rules exactly, that request and buffer entries
+belong to one request, that writes to a line drain in MemWr order, and that in
+every busy state a device or block step is enabled that lowers the work left.
+
+The pipeline model (``model/rrc_pipeline.m``) steps the request table and the
+shadow table one core cycle at a time. It has one set of two ways, a
+four-entry insert queue shared with other sets, lookups that read the ways in
+their address cycle and compare in the next, and sweeps of the age bits. A
+burst mode lets inserts arrive every cycle. It checks that a lookup finds
+every entry inserted four or more cycles earlier, never returns a removed or
+unwritten entry and leaves no stale entry, and that no way is allocated twice.
+The shadow part checks drains, checks and purges in consecutive cycles
+against an in-order table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (4 threads)
+     - Result
+   * - rrc_messages
+     - 5,514,220
+     - 87 s
+     - pass
+   * - rrc_pipeline
+     - 684,274
+     - 50 s
+     - pass
+
+Each rule below was added after a model found a failing case for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Rule
+   * - M1
+     - A loss recorded at the same stamp as a later insert turned a mismatch
+       into an unchecked read.
+     - The stamp advances once in every cycle with a drain or a loss, and
+       each takes the value from before the step.
+   * - M2
+     - After an untracked or expired write, an older write drained and
+       re-created a stale shadow entry, and a correct read was flagged.
+     - Older undrained writes of the line are poisoned, and lost M2S content
+       poisons every undrained write.
+   * - M3
+     - A DRS lost on S2M left its entry, and a later read of that tag that
+       could not be inserted was checked against the stale line.
+     - Lost S2M content is a loss on every line.
+   * - M4
+     - With WRITE_TIMEOUT = 0 and a lost NDR, the write stays pending and
+       blocks its line for good.
+     - WRITE_TIMEOUT = 0 is only for a link without S2M losses.
+   * - P1
+     - A MemRd and its DRS released in the same cycle: the queue compare
+       missed the insert.
+     - The order is free within three cycles, and a missed DRS is an orphan.
+   * - P2
+     - A way whose insert was still queued matched an old SRAM word.
+     - The compare takes a way with a queued or just allocated insert from
+       the queue, never from the SRAM.
+   * - P3
+     - A drain set a shadow valid bit at the same edge as lost M2S content
+       cleared it.
+     - The clear wins.
+   * - P4
+     - A removed insert was still queued and was found again by a later
+       lookup.
+     - A lookup that removes an entry drops its queued write.
+
+The models leave out the three-cycle window between directions, reuse of an
+outstanding tag, reads of more than one line, the 16-bit wrap of the stamp,
+events and counters. Two mutants of the message model survive and are listed
+as misses: a drain that records no loss when it evicts (which appears to
+change no verdict, because a read that needs the evicted value either misses
+the shadow table at its header or meets an entry that displaced nothing) and
+an NDR that completes the youngest entry of its tag (which differs only when
+a write tag is reused while outstanding, and which the model never does).
+
 Events and registers
 ====================
 
