@@ -584,9 +584,145 @@ def case_poison():
     return c
 
 
+def pending_writes(c, count, tag_base, line_base, label="pending writes"):
+    """Writes to lines of their own that get no NDR, four to a send."""
+    fillers = [(tag_base + k, line_base + 0x100 * k + 0x80 + k) for k in range(count)]
+    for first in range(0, count, 4):
+        chunk = fillers[first:first + 4]
+        c.send(M2S, sum((memwr(tag, line, tag) for tag, line in chunk), []), label, gap=4)
+    c.wait(36)
+    return fillers
+
+
+def case_m1_loss_before_insert():
+    c = Case("m1_loss_before_insert", "M1: a freed drained entry is a loss before a later insert, which stays checked")
+    c.lock()
+    line = 0xE0045
+    c.send(M2S, memwr(0x9001, line, 9001) + memwr(0x9002, line, 9002), "W1 and W2 of the line")
+    pending_writes(c, rm.WB_DEPTH - 2, 0x9100, 0xE1000)
+    c.send(S2M, ndr(0x9001), "NDR W1, W1 drains")
+    c.send(M2S, memwr(0x9003, 0xE2046, 9003), "W3 of another line frees W1's entry")
+    c.send(M2S, memrd(0x9201, line), "read inserted after the loss")
+    c.send(S2M, drs(0x9201, 9004), "neither W1 nor W2, mismatch")
+    c.send(M2S, memrd(0x9202, line) + memrd(0x9203, line), "reads of the line")
+    c.send(S2M, drs(0x9202, 9001), "W1")
+    c.send(S2M, drs(0x9203, 9002), "W2, still undrained")
+    return c
+
+
+def case_m2_untracked_write():
+    c = Case("m2_untracked_write", "M2: older writes that drain after an untracked write of their line leave no stale entry")
+    c.lock()
+    l1, l2 = 0xF0011, 0xF0052
+    # l1: W1 has its NDR but waits for W0 when W3 is not tracked
+    c.send(M2S, memwr(0xA000, l1, 10000), "W0 of l1, NDR later")
+    c.send(M2S, memwr(0xA001, l1, 10001) + memwr(0xA002, l1, 10002), "W1 and W2 of l1")
+    c.send(M2S, memwr(0xA003, l2, 10003), "W1 of l2")
+    c.send(M2S, memwr(0xA004, l2, 10004), "W2 of l2")
+    fillers = pending_writes(c, rm.WB_DEPTH - 5, 0xA100, 0xF1000)
+    c.send(S2M, ndr(0xA001), "NDR W1 of l1, waits for W0")
+    c.send(M2S, memwr(0xA005, l1, 10005), "W3 of l1, not tracked")
+    c.send(M2S, memwr(0xA006, l2, 10006), "W3 of l2, not tracked")
+    c.send(S2M, ndr(0xA000), "NDR W0 of l1, W0 and W1 drain poisoned")
+    c.send(S2M, ndr(0xA003), "NDR W1 of l2 after its W3, drains poisoned")
+    c.send(M2S, memrd(0xA201, l1) + memrd(0xA202, l2), "reads of l1 and l2")
+    c.send(S2M, drs(0xA201, 10005), "l1 returns W3, unchecked")
+    c.send(S2M, drs(0xA202, 10006), "l2 returns W3, unchecked")
+    c.send(S2M, ndr(0xA002) + ndr(0xA004), "NDRs of the W2s")
+    for first in range(0, len(fillers), 4):
+        c.send(S2M, sum((ndr(tag) for tag, _ in fillers[first:first + 4]), []), "NDRs of the fillers", gap=24)
+    return c
+
+
+def case_m2_lost_m2s():
+    c = Case("m2_lost_m2s", "M2: older writes that drain after lost M2S content leave no stale entry")
+    c.lock()
+    line = 0xF0093
+    c.send(M2S, memwr(0xA010, line, 10010) + memwr(0xA011, line, 10011), "W0 and W1 of the line")
+    c.send(M2S, memwr(0xA012, line, 10012), "W2 of the line")
+    c.send(S2M, ndr(0xA011), "NDR W1, waits for W0")
+    c.flit(M2S, memwr(0xA013, line, 10013)[:4], "W3 lost", bad_crc=True)
+    c.flit(M2S, memwr(0xA013, line, 10013)[4:] + empty(3), "rest of W3, skipped")
+    c.wait(40)
+    c.send(S2M, ndr(0xA010), "NDR W0, W0 and W1 drain poisoned")
+    c.send(M2S, memrd(0xA203, line), "read of the line")
+    c.send(S2M, drs(0xA203, 10013), "returns the lost W3, unchecked")
+    c.send(S2M, ndr(0xA012), "NDR W2")
+    return c
+
+
+def case_m3_lost_drs():
+    c = Case("m3_lost_drs", "M3: a DRS lost on S2M leaves its entry, a later untracked read of its tag is not checked against it")
+    c.lock()
+    line, other = 0x100C5, 0x10106
+    c.send(M2S, memwr(0xB000, line, 11000) + memwr(0xB001, other, 11001), "W of both lines")
+    c.send(S2M, ndr(0xB000) + ndr(0xB001), "NDRs")
+    index = 0x3D
+    tag = tag_in_set(index, 0x21)
+    c.send(M2S, memrd(tag, line), "R1 of the line")
+    data = payload(11000)
+    c.flit(S2M, [rm.tag_slot(DRS, tag)] + data[:3], "DRS of R1 lost", bad_crc=True)
+    c.flit(S2M, data[3:] + empty(3), "rest of the DRS, skipped")
+    c.wait(40)
+    fill = [tag_in_set(index, high) for high in (0x32, 0x43, 0x54)]
+    c.send(M2S, sum((memrd(t, 0x10200 + k) for k, t in enumerate(fill)), []), "fill the set")
+    c.send(M2S, memrd(tag, other), "R2 of the tag, untracked")
+    c.send(S2M, drs(tag, 11001), "R2's data meets R1's entry, unchecked")
+    c.send(S2M, sum((drs(t, 11100 + k) for k, t in enumerate(fill[:2])), []), "returns of the fill")
+    c.send(S2M, drs(fill[2], 11102), "return of the fill")
+    return c
+
+
+def case_m4_expiry_unblocks():
+    c = Case("m4_expiry_unblocks", "M4: a write whose NDR was lost blocks its line until it expires")
+    c.registers_at_start(rm.REG_WRITE_TIMEOUT, 1)
+    c.lock()
+    line = 0x11047
+    c.send(M2S, memwr(0xC000, line, 12000), "W0 of the line")
+    c.send(S2M, ndr(0xC000), "NDR W0")
+    c.send(M2S, memwr(0xC001, line, 12001), "W1 of the line")
+    c.flit(S2M, ndr(0xC001) + empty(3), "NDR W1 lost", bad_crc=True)
+    c.wait(40)
+    c.send(M2S, memrd(0xC101, line), "read while W1 is pending")
+    c.send(S2M, drs(0xC101, 12001), "W1, allowed while it is pending")
+    c.wait(700)
+    c.send(M2S, memwr(0xC002, line, 12002), "W2 after W1 expired")
+    c.send(S2M, ndr(0xC002), "NDR W2, drains at once")
+    c.send(M2S, memrd(0xC102, line) + memrd(0xC103, line) + memrd(0xC104, line), "reads of the line")
+    c.send(S2M, drs(0xC102, 12002), "W2")
+    c.send(S2M, drs(0xC103, 12001), "W1, a mismatch once the line is free")
+    c.send(S2M, drs(0xC104, 12000), "W0, a mismatch")
+    return c
+
+
+def case_same_tag_writes():
+    c = Case("same_tag_writes", "two MemWr with one tag before either NDR: the first NDR completes the older one")
+    c.lock()
+    l1, l2, l3 = 0x12011, 0x12052, 0x12093
+    c.send(M2S, memwr(0xD000, l1, 13000) + memwr(0xD001, l2, 13001), "prior values of l1 and l2")
+    c.send(S2M, ndr(0xD000) + ndr(0xD001), "NDRs")
+    c.send(M2S, memwr(0xD002, l1, 13002) + memwr(0xD002, l2, 13003), "W1 of l1, then W2 of l2, one tag")
+    c.send(M2S, memwr(0xD003, l3, 13004) + memwr(0xD003, l3, 13005), "W3 and W4 of l3, one tag")
+    c.send(S2M, ndr(0xD002) + ndr(0xD003), "first NDR of each tag: W1 and W3 drain")
+    c.send(M2S, memrd(0xD101, l1) + memrd(0xD102, l2) + memrd(0xD103, l1) + memrd(0xD104, l2), "reads of l1 and l2")
+    c.send(S2M, drs(0xD101, 13000), "l1 returns its prior value, a mismatch")
+    c.send(S2M, drs(0xD102, 13001), "l2 returns its prior value, W2 still pending")
+    c.send(S2M, drs(0xD103, 13002), "l1 returns W1")
+    c.send(S2M, drs(0xD104, 13003), "l2 returns W2, undrained")
+    c.send(M2S, memrd(0xD105, l3) + memrd(0xD106, l3), "reads of l3")
+    c.send(S2M, drs(0xD105, 13099), "l3 garbage, W3 drained, a mismatch")
+    c.send(S2M, drs(0xD106, 13004), "l3 returns W3")
+    c.send(S2M, ndr(0xD002) + ndr(0xD003), "second NDRs: W2 and W4 drain")
+    c.send(M2S, memrd(0xD107, l2) + memrd(0xD108, l3), "reads after the second NDRs")
+    c.send(S2M, drs(0xD107, 13001), "l2 returns its prior value, now a mismatch")
+    c.send(S2M, drs(0xD108, 13005), "l3 returns W4")
+    return c
+
+
 CASES = [case_framing, case_formats, case_request_table, case_write_buffer, case_check_rules,
          case_losses, case_group_loss, case_write_buffer_full, case_expiry, case_control_log, case_addresses,
-         case_packing, case_lost_bodies, case_poison]
+         case_packing, case_lost_bodies, case_poison, case_m1_loss_before_insert, case_m2_untracked_write,
+         case_m2_lost_m2s, case_m3_lost_drs, case_m4_expiry_unblocks, case_same_tag_writes]
 
 
 def build(out_dir):

@@ -453,6 +453,7 @@ module rrc_tb;
     `include "rrc_tb_engine.svh"
     `include "rrc_tb_runs_traffic.svh"
     `include "rrc_tb_runs_control.svh"
+    `include "rrc_tb_runs_pipeline.svh"
   endclass
 
   initial begin

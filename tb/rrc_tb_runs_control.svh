@@ -417,7 +417,7 @@
   static task run_backpressure();
     int first;
     int delivered;
-    watchdog_ns = 100000.0;
+    watchdog_ns = 150000.0;
     all_resets();
     reg_write(A_READ_TIMEOUT, 32'h0);
     lock_both();
@@ -591,7 +591,161 @@
     // COUNTER_CLEAR clears EVENTS_DROPPED too
     reg_write(A_COUNTER_CLEAR, 32'h1);
     reg_expect(A_COUNTERS + 12'(4 * C_EVENTS_DROPPED), 32'h0, "EVENTS_DROPPED after COUNTER_CLEAR");
+
+    // orphans must raise their events from here on
+    begin
+      int edge_number;
+      send_flit(M2S, s_empty(), s_empty(), s_empty(), s_empty(), 1'b1, edge_number);
+      expect_event(K_CRC_ERROR, M2S, 0, 0, edge_number);
+      wait_cycles(40);
+      check_events("lost M2S content");
+    end
+    for (int k = 1; k < 4; k++) fill_set(full_set + 8'(k));
+    side_queue_stream("untracked writes and reads", 12, 0);
+    side_queue_stream("event queue overflow", 16, 8);
+    clear_among_drops();
     note($sformatf("largest unstalled event latency %0d cycles over %0d events", latency_max, latency_checked));
+  endtask
+
+  // Untracked reads of four full sets and untracked writes, as groups of read_flits flits of four
+  // MemRd followed by [MemWr, data x 3] and [data, MemRd x 3], with orphans on S2M all the while and
+  // evt_ready high. The write's event and the first read's come from one flit in the same cycle.
+  // Every event reaches the port or is counted in EVENTS_DROPPED. Below one event a cycle none
+  // may be dropped.
+  static task side_queue_stream(input string where, input int groups, input int read_flits);
+    int edge_number;
+    int first;
+    int reads;
+    int writes;
+    int orphans;
+    int delivered;
+    int m2s_flits;
+    bit overload;
+    logic [15:0] tag;
+    logic [39:0] line;
+    logic [511:0] payload;
+    slot_t s [4];
+    overload = read_flits > 0;
+
+    // a write buffer full of writes that wait for their NDR
+    for (int k = 0; k < WB_ENTRIES; k++) put_memwr(16'h6b00 + 16'(k), {32'h0e00_0000 + 32'(k), 8'(8'h40 + k)}, 32'h6b00 + 32'(k));
+    flush(M2S, edge_number);
+    snapshot_all();
+    first = port_events.size();
+    reads = 0;
+    writes = 0;
+    m2s_flits = 0;
+    for (int g = 0; g < groups; g++) begin
+      for (int f = 0; f <= read_flits; f++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (f == read_flits && k == 0) begin
+            s[k] = s_header(T_MEMWR, 16'h6c00 + 16'(writes), {32'h0f00_0000 + 32'(writes), 8'(8'h60 + writes % 32)});
+            expect_event(K_UNTRACKED_WRITE, M2S, 16'h6c00 + 16'(writes), {32'h0f00_0000 + 32'(writes), 8'(8'h60 + writes % 32)}, -1, overload);
+            payload = payload_of(32'h6c00 + 32'(writes));
+            writes++;
+            continue;
+          end
+          if (f == read_flits) begin
+            s[k] = s_data(payload, k - 1);
+            continue;
+          end
+          tag = tag_in_set(full_set + 8'(k), 8'(8'h20 + reads % 200));
+          line = {32'h0e10_0000 + 32'(reads), full_set + 8'(k)};
+          s[k] = s_header(T_MEMRD, tag, line);
+          expect_event(K_UNTRACKED_READ, M2S, tag, line, -1, overload);
+          reads++;
+        end
+        void'(push_flit(M2S, make_flit(s[0], s[1], s[2], s[3])));
+        m2s_flits++;
+      end
+      s[0] = s_data(payload, 3);
+      for (int k = 1; k < 4; k++) begin
+        tag = tag_in_set(full_set + 8'(k), 8'(8'h20 + reads % 200));
+        line = {32'h0e10_0000 + 32'(reads), full_set + 8'(k)};
+        s[k] = s_header(T_MEMRD, tag, line);
+        expect_event(K_UNTRACKED_READ, M2S, tag, line, -1, overload);
+        reads++;
+      end
+      void'(push_flit(M2S, make_flit(s[0], s[1], s[2], s[3])));
+      m2s_flits++;
+    end
+    orphans = 4 * m2s_flits / 5;
+    for (int n = 0; n < orphans; n++) begin
+      put(S2M, s_tag(T_DRS, 16'he000 + 16'(n)));
+      payload = payload_of(32'h6d00 + 32'(n));
+      for (int j = 0; j < 4; j++) put(S2M, s_data(payload, j));
+      expect_event(K_ORPHAN, S2M, 16'he000 + 16'(n), 0, -1, overload);
+    end
+    send_slots(S2M, edge_number);
+    wait_both_sent();
+    wait_cycles(60);
+    if (reads != groups * (4 * read_flits + 3) || writes != groups || m2s_flits != groups * (read_flits + 2))
+      fail($sformatf("%s: the stream was built wrong", where));
+    delivered = port_events.size() - first;
+    check_events(where);
+    read_counters();
+    expect_count(where, C_READS_UNTRACKED, reads);
+    expect_count(where, C_WRITES_UNTRACKED, writes);
+    expect_count(where, C_ORPHANS, orphans);
+    if (delivered + delta(C_EVENTS_DROPPED) != reads + writes + orphans)
+      fail($sformatf("%s: %0d events raised, %0d reached the port and %0d were counted as dropped",
+                     where, reads + writes + orphans, delivered, delta(C_EVENTS_DROPPED)));
+    if (!overload) expect_count(where, C_EVENTS_DROPPED, 0);
+    else if (delta(C_EVENTS_DROPPED) == 0) fail($sformatf("%s: no event was dropped, the stream did not overload the port", where));
+    note($sformatf("%s: %0d events over %0d M2S flits, %0d delivered, %0d dropped", where,
+                   reads + writes + orphans, m2s_flits, delivered, delta(C_EVENTS_DROPPED)));
+    expect_others_zero(where, '{C_M2S_FLITS, C_S2M_FLITS, C_READS_UNTRACKED, C_WRITES_UNTRACKED, C_ORPHANS, C_EVENTS_DROPPED});
+    check_log(where);
+
+    // the waiting writes get their NDRs
+    for (int k = 0; k < WB_ENTRIES; k++) put_ndr(16'h6b00 + 16'(k));
+    flush(S2M, edge_number);
+  endtask
+
+  // With evt_ready low and the queue full, the event of every CRC error is dropped. The CRC error
+  // and its drop are counted in the cycle of the error, so a COUNTER_CLEAR in any cycle of a
+  // stream of CRC errors must leave EVENTS_DROPPED equal to the sum of the CRC error counters.
+  // Eight runs shift the stream by one cycle each against the clear, whose cycle is fixed by the
+  // phase of hclk, so that some run has an error in the cycle of the clear.
+  static task clear_among_drops();
+    int base;
+    int dropped;
+    int crc_errors;
+    flit_t idle;
+    flit_t bad;
+    string where;
+    idle = make_flit(s_empty(), s_empty(), s_empty(), s_empty());
+    bad = make_flit(s_empty(), s_empty(), s_empty(), s_empty(), 1'b1);
+    set_ready(1'b0);
+    untracked_reads(20, 1'b1, 1'b1, 1'b1);
+    wait_cycles(40);
+    for (int phase = 0; phase < 8; phase++) begin
+      where = $sformatf("COUNTER_CLEAR among drops, phase %0d", phase);
+      @(posedge hclk);
+      base = core_edges + 8 + phase;
+      for (int k = 0; k < 24; k++) begin
+        for (int dir = 0; dir < 2; dir++) begin
+          void'(push_flit(dir, bad, 0, 0, 0, base + 8 * k + 4 * dir));
+          void'(push_flit(dir, idle, 0, 0, 0, base + 8 * k + 4 * dir + 4));
+          expect_event(K_CRC_ERROR, dir, 0, 0, -1, 1'b1);
+        end
+      end
+      repeat (12) @(posedge hclk);
+      reg_write(A_COUNTER_CLEAR, 32'h1);
+      wait_both_sent();
+      wait_cycles(20);
+      reg_read(A_COUNTERS + 12'(4 * C_EVENTS_DROPPED), counter_now[C_EVENTS_DROPPED]);
+      reg_read(A_COUNTERS + 12'(4 * C_M2S_CRC_ERRORS), counter_now[C_M2S_CRC_ERRORS]);
+      reg_read(A_COUNTERS + 12'(4 * C_S2M_CRC_ERRORS), counter_now[C_S2M_CRC_ERRORS]);
+      dropped = int'(counter_now[C_EVENTS_DROPPED]);
+      crc_errors = int'(counter_now[C_M2S_CRC_ERRORS]) + int'(counter_now[C_S2M_CRC_ERRORS]);
+      if (crc_errors == 0 || crc_errors >= 48) fail($sformatf("%s: the clear did not fall inside the stream, %0d CRC errors after it", where, crc_errors));
+      if (dropped != crc_errors)
+        fail($sformatf("%s: EVENTS_DROPPED %0d after the clear, %0d CRC errors after it", where, dropped, crc_errors));
+    end
+    set_ready(1'b1);
+    wait_cycles(80);
+    check_events("COUNTER_CLEAR among drops");
   endtask
 
   static task run_case(input int number);

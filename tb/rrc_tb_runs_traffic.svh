@@ -562,7 +562,7 @@
     logic [7:0] index;
     flit_t flood;
     slot_t s [4];
-    watchdog_ns = 100000.0;
+    watchdog_ns = 200000.0;
     all_resets();
     noise_when_invalid = 1'b1;
     lock_both();
@@ -780,4 +780,6 @@
       expect_count($sformatf("race %0d", d), C_READS, 4);
       expect_others_zero($sformatf("race %0d", d), '{C_M2S_FLITS, C_S2M_FLITS, C_ORPHANS, C_UNCHECKED, C_READS});
     end
+
+    run_pipeline_races();
   endtask

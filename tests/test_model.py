@@ -223,3 +223,54 @@ def test_untracked_write_poisons_older_writes_of_its_line():
     # the older write drains poisoned, so the line has no shadow entry and the read is unchecked
     assert counts["UNCHECKED"] == 1
     assert "MISMATCHES" not in counts
+
+
+def test_m1_loss_before_insert_keeps_the_check():
+    line = 0xE0045
+    plan = LOCK + [(M2S, mc.memwr(1, line, 1) + mc.memwr(2, line, 2))]
+    plan += [(M2S, mc.memwr(0x100 + k, 0x9000 + 0x101 * k, 0x100 + k)) for k in range(rm.WB_DEPTH - 2)]
+    plan += [(S2M, mc.ndr(1)), (M2S, mc.memwr(3, 0x7777, 3)),
+             (M2S, mc.memrd(0x20, line)), (S2M, mc.drs(0x20, 9))]
+    model = run(schedule(plan))
+    assert kinds(model) == [("MISMATCH", 0x20)]
+
+
+def test_m2_every_older_write_is_poisoned():
+    line = 0x3333
+    fillers = [(0x100 + k, 0x9000 + 0x101 * k) for k in range(rm.WB_DEPTH - 2)]
+    plan = LOCK + [(M2S, mc.memwr(1, line, 1) + mc.memwr(2, line, 2))]
+    plan += [(M2S, mc.memwr(tag, filler, tag)) for tag, filler in fillers]
+    plan += [(M2S, mc.memwr(3, line, 3)), (S2M, mc.ndr(1)),
+             (M2S, mc.memrd(0x20, line)), (S2M, mc.drs(0x20, 3))]
+    model = run(schedule(plan))
+    counts = counters(model)
+    # W1 drains after the untracked W3 and must not leave its value in the shadow table
+    assert counts["UNCHECKED"] == 1
+    assert "MISMATCHES" not in counts
+
+
+def test_m3_lost_s2m_content_is_a_loss_on_every_line():
+    line = 0x100C5
+    tag = mc.tag_in_set(0x3D, 0x21)
+    data = mc.payload(5)
+    fill = [mc.tag_in_set(0x3D, high) for high in (0x32, 0x43, 0x54)]
+    steps = schedule(LOCK + [(M2S, mc.memwr(1, line, 1)), (S2M, mc.ndr(1)), (M2S, mc.memrd(tag, line))])
+    time = steps[-1][0] + 44
+    steps.append((time, S2M, rm.make_flit([rm.tag_slot(rm.DRS, tag)] + data[:3], bad_crc=True)))
+    steps.append((time + 4, S2M, data[3:] + mc.empty(3)))
+    steps += schedule([(M2S, sum((mc.memrd(t, 0x200 + k) for k, t in enumerate(fill)), [])),
+                       (M2S, mc.memrd(tag, 0x300)), (S2M, mc.drs(tag, 7))], start=time + 48)
+    model = run(steps)
+    assert counters(model)["UNCHECKED"] == 1
+    assert "MISMATCHES" not in counters(model)
+
+
+def test_first_ndr_completes_the_older_write_of_its_tag():
+    l1, l2 = 0x12011, 0x12052
+    plan = LOCK + [(M2S, mc.memwr(1, l1, 1) + mc.memwr(2, l2, 2)), (S2M, mc.ndr(1) + mc.ndr(2)),
+                   (M2S, mc.memwr(5, l1, 3) + mc.memwr(5, l2, 4)), (S2M, mc.ndr(5)),
+                   (M2S, mc.memrd(0x20, l1) + mc.memrd(0x21, l2)),
+                   (S2M, mc.drs(0x20, 1)), (S2M, mc.drs(0x21, 2))]
+    model = run(schedule(plan))
+    assert kinds(model) == [("MISMATCH", 0x20)]
+    assert counters(model)["RETURNS_MATCHED"] == 1
