@@ -112,6 +112,8 @@ module rrc_write_buffer (
   logic [INDEX_BITS-1:0] alloc_index;
   logic [DEPTH-1:0] alloc_vector;
   logic [DEPTH-1:0] line_match;
+  logic [DEPTH-1:0] line_same;
+  logic [DEPTH-1:0] poison_passed;
   logic line_match_any;
   logic [INDEX_BITS-1:0] line_match_index;
   logic line_link;
@@ -179,7 +181,7 @@ module rrc_write_buffer (
   logic [4:0] count_q;
 
   // unit clock gate
-  assign unit_enable = rst || content_lost || write_message || |ndr_message || write_valid || |ndr_valid || ndr_count != '0 || request_valid || purge_pending || drain_done || |is_completed || timer_run || sweep_active || expire_pending || check_start || |count_q || event_valid;
+  assign unit_enable = rst || content_lost || write_message || |ndr_message || write_valid || |ndr_valid || ndr_count != '0 || request_valid || purge_pending || drain_done || |is_completed || timer_run || sweep_active || expire_pending || check_start || |count_q || event_valid || |(poison_passed & ~entry_poison);
 
   rrc_clock_gate u_clock_gate (
     .clk(clk),
@@ -309,7 +311,8 @@ module rrc_write_buffer (
     line_match_index = '0;
     tag_match_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      line_match[i] = is_undrained[i] && line_tail[i] && entry_line[i] == write_line;
+      line_same[i] = is_undrained[i] && entry_line[i] == write_line;
+      line_match[i] = line_same[i] && line_tail[i];
       tag_match[i] = is_pending[i] && tag_tail[i] && entry_tag[i] == write_tag;
       if (line_match[i]) begin
         line_match_index = INDEX_BITS'(i);
@@ -408,12 +411,21 @@ module rrc_write_buffer (
   end
 
   // An entry older than a lost write on its line must not leave its own value in the shadow table, so it
-  // drains as a purge. Lost content may have held a write to any line.
+  // drains as a purge. Lost content may have held a write to any line. Every undrained entry of the line is
+  // older than an untracked write; behind an expired write the poison walks down the line's chain, one
+  // predecessor a cycle, ahead of the drains, which go in line order.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      poison_passed[i] = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        poison_passed[i] = poison_passed[i] || (entry_poison[j] && is_undrained[j] && line_pred_valid[j] && line_pred[j] == INDEX_BITS'(i));
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
       poison_set[i] = content_lost && is_undrained[i];
-      poison_set[i] = poison_set[i] || (write_untracked && line_match[i]);
+      poison_set[i] = poison_set[i] || (write_untracked && line_same[i]);
       poison_set[i] = poison_set[i] || (expire_now && line_pred_valid[expire_index] && line_pred[expire_index] == INDEX_BITS'(i));
+      poison_set[i] = poison_set[i] || (poison_passed[i] && !entry_poison[i]);
     end
   end
 
