@@ -71,6 +71,8 @@ module rrc_loss_record (
   // Retirement, one record per step, the global record last. A record found old at one step is dropped at
   // the next, unless it is written at either of them. Every write is itself a step, and the writes of the
   // first step are kept aside to veto the drop.
+  logic retire_written;
+
   always_comb begin
     if (retire_index[5]) begin
       retire_stamp = global_stamp[15:6];
@@ -81,7 +83,8 @@ module rrc_loss_record (
     end
     retire_age = stamp[15:6] - retire_stamp;
     retire_due = retire_live && retire_age >= RETIRE_AGE;
-    retire_now = stamp_step && retire_flag && !written[retire_target];
+    retire_written = retire_target[5] ? written[32] : written[retire_target[4:0]];
+    retire_now = stamp_step && retire_flag && !retire_written;
   end
 
   always_ff @(posedge gated_clk) begin
