@@ -58,7 +58,7 @@ verilog_design1_top: 'rrc'
 verilog_design2_top: 'rrc'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [core_clk, fclk_m2s, fclk_s2m, hclk]
 control_rule: off
@@ -66,6 +66,7 @@ clock_gates: as_enables
 constants: {scan_en: 0}
 reset: {core_rst_n: 0, hresetn: 0, m2s_rst_n: 0, s2m_rst_n: 0}
 reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['in/hints']
 threads: $THREADS
 budget_wall_s: 1500
