@@ -28,7 +28,7 @@ module rrc_event_merge (
   logic want_second;
   logic [1:0] space;
 
-  // The queue is served first, so events leave in arrival order. Four untracked reads and an untracked
+  // the queue is served first, so events leave in arrival order. Four untracked reads and an untracked
   // write in one flit overrun the two entries, so an event that finds no space is dropped and counted.
   always_comb begin
     take_queue = queue_count != '0;

@@ -49,7 +49,7 @@ module rrc_loss_record (
     .gated_clk(gated_clk)
   );
 
-  // The stamp steps once in every cycle with a drain or a loss, and all of them take the value from before
+  // the stamp steps once in every cycle with a drain or a loss, and all of them take the value from before
   // the step. An insert stamped later therefore sees each of them as before it.
   assign stamp_step = drain_step || content_lost || first_valid || second_valid;
 
@@ -68,7 +68,7 @@ module rrc_loss_record (
     end
   end
 
-  // Retirement, one record per step, the global record last. A record found old at one step is dropped at
+  // retirement, one record per step, the global record last. A record found old at one step is dropped at
   // the next, unless it is written at either of them. Every write is itself a step, and the writes of the
   // first step are kept aside to veto the drop.
   logic retire_written;

@@ -164,7 +164,7 @@ module rrc_req_table (
     end
   end
 
-  // Slots 0 and 1 are allocated in the cycle after the release and slots 2 and 3 one cycle later,
+  // slots 0 and 1 are allocated in the cycle after the release and slots 2 and 3 one cycle later,
   // or at once when 0 and 1 hold no MemRd.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -367,7 +367,7 @@ module rrc_req_table (
     end
   end
 
-  // The valid bits are read one cycle after the address cycle. Ways allocated at the edge between are
+  // the valid bits are read one cycle after the address cycle. Ways allocated at the edge between are
   // taken out, and ways cleared there would not have matched, so the result is that of the address cycle.
   always_comb begin
     compare_snapshot = compare_valid_q ? valid_q[compare_set_q] & ~compare_inserted_q : '0;
@@ -453,7 +453,7 @@ module rrc_req_table (
     end
   end
 
-  // An age bit is set only with its valid bit, so an old entry is one whose age bit is set.
+  // an age bit is set only with its valid bit, so an old entry is one whose age bit is set.
   always_comb begin
     for (int s = 0; s < 256; s++) begin
       lookup_here[s] = compare_set_q == 8'(s);

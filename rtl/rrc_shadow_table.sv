@@ -93,7 +93,7 @@ module rrc_shadow_table (
     .gated_clk(gated_clk)
   );
 
-  // One operation is read per cycle. A drain's write takes the cycle after its compare. An operation that
+  // one operation is read per cycle. A drain's write takes the cycle after its compare. An operation that
   // changes a set waits one cycle behind another one on the same set, whose valid bits and way are not
   // written yet. A check only reads, so it sees either state consistently and never waits for that.
   always_comb begin

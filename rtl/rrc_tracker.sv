@@ -377,7 +377,7 @@ module rrc_tracker (
     end
   end
 
-  // Second stage. The shadow result of a check read issued at the body's release arrives in this cycle.
+  // second stage. The shadow result of a check read issued at the body's release arrives in this cycle.
   always_comb begin
     shadow_hit = check_result ? check_shadow_hit : check_hit;
     shadow_signature = check_result ? check_shadow_signature : check_signature;

@@ -243,7 +243,7 @@ module rrc_write_buffer (
     end
   end
 
-  // The ndrs of one flit enter the queue one cycle after its write, so a write is seen by the ndrs of its
+  // the ndrs of one flit enter the queue one cycle after its write, so a write is seen by the ndrs of its
   // own flit. The queue shifts, which keeps its head in entry 0 for the tag compare.
   always_comb begin
     ndr_base = ndr_count - 4'(ndr_active);
@@ -349,7 +349,7 @@ module rrc_write_buffer (
     end
   end
 
-  // The sweep marks waiting entries old and stops at one that is old already. That entry expires in a
+  // the sweep marks waiting entries old and stops at one that is old already. That entry expires in a
   // later cycle, from registered terms, once the shadow request register is empty and no allocation,
   // drain result or full ndr queue changes the chains in the same cycle.
   always_comb begin
@@ -410,7 +410,7 @@ module rrc_write_buffer (
     request_load = load_purge || expire_now || load_drain;
   end
 
-  // An entry older than a lost write on its line must not leave its own value in the shadow table, so it
+  // an entry older than a lost write on its line must not leave its own value in the shadow table, so it
   // drains as a purge. Lost content may have held a write to any line. Every undrained entry of the line is
   // older than an untracked write; behind an expired write the poison walks down the line's chain, one
   // predecessor a cycle, ahead of the drains, which go in line order.
@@ -479,7 +479,7 @@ module rrc_write_buffer (
     end
   end
 
-  // Chain removal: a drained or completed entry unlinks its successor, an expired one hands it its own
+  // chain removal: a drained or completed entry unlinks its successor, an expired one hands it its own
   // predecessor. Successors look up the removed entries as a vector, which keeps the tag compare of an ndr
   // off an encoder.
   always_comb begin
