@@ -5,6 +5,13 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 PLACE_HOOKS := tools/hooks/failing_paths.tcl
 export POST_PLACE_TCL := $(PLACE_HOOKS)
 
+# clock tree: skew and slew bounds, and the unit gates kept whole as the roots of their branches
+export CTS_ARGS := -max_skew 40 -max_slew 55 -no_gate_clones
+CTS_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
+export STAGE_REPORT_TCL := tools/hooks/failing_paths.tcl
+ROUTE_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
+FINISH_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
+
 $(BUILD)/synth/rrc.v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(BUILD)/synth/log.txt"
 	@rm -rf $(BUILD)/synth/stages $(BUILD)/synth/hints
