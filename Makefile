@@ -15,9 +15,25 @@ SDC_FUNC := constraints/func.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+SDC_SHIFT := constraints/shift.sdc
+SDC_DEPS := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
+FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
+VIEW_SCRIPTS := $(FLOW_COMMON) flow/views.tcl
+
+# kit views for the gds merge
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the kit's srams have no layout and stay lef abstracts
+GDS_ALLOW_EMPTY := fakeram.*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place model bench eqcheck picture check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views targets signoff model bench equiv picture \
+  check-floorplan early ci clean FORCE
 
 all: place
 
@@ -30,10 +46,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run a layout stage: $(1) stage, $(2) more environment
+# run a layout stage: $(1) stage, $(2) more environment, $(3) script if not the stage's name
 define layout
 	@echo "$(1): $(BUILD)/$(1)/log.txt"
-	@SDC_FILES="$(SDC_FUNC)" OUT_DIR=$(BUILD)/$(1) $(2) $(PNR) flow/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
+	@SDC_FILES="$(SDC_FUNC)" OUT_DIR=$(BUILD)/$(1) $(2) $(PNR) flow/$(or $(3),$(1)).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/log.txt; exit 1)
 endef
 
@@ -58,7 +74,80 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rrc.odb $(SDC_FUNC) $(PLACE_SCRIPT
 $(BUILD)/place/rrc.odb: $(BUILD)/place/inputs.sha
 	$(call layout,place,IN_DIR=$(BUILD)/floorplan)
 
-eqcheck: $(BUILD)/eqcheck/passed
+cts: $(BUILD)/cts/rrc.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/rrc.odb $(SDC_DEPS) $(CTS_SCRIPTS) $(CTS_HOOKS) FORCE
+	$(stamp)
+
+$(BUILD)/cts/rrc.odb: $(BUILD)/cts/inputs.sha
+	$(call layout,cts,IN_DIR=$(BUILD)/place SHIFT_SDC_FILES=$(SDC_SHIFT))
+
+route: $(BUILD)/route/rrc.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/rrc.odb $(SDC_DEPS) $(ROUTE_SCRIPTS) $(ROUTE_HOOKS) FORCE
+	$(stamp)
+
+$(BUILD)/route/rrc.odb: $(BUILD)/route/inputs.sha
+	$(call layout,route,IN_DIR=$(BUILD)/cts SHIFT_SDC_FILES=$(SDC_SHIFT))
+
+finish: $(BUILD)/final/rrc.odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/rrc.odb $(SDC_DEPS) $(FINISH_SCRIPTS) $(FINISH_HOOKS) FORCE
+	$(stamp)
+
+$(BUILD)/final/rrc.odb: $(BUILD)/final/inputs.sha
+	$(call layout,final,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT),finish)
+
+gds: $(BUILD)/final/rrc.gds
+
+$(BUILD)/final/gds.sha: $(BUILD)/final/rrc.odb flow/merge_gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_LYT) FORCE
+	$(stamp)
+
+$(BUILD)/final/rrc.gds: $(BUILD)/final/gds.sha
+	@echo "gds: $(BUILD)/final/gds.log"
+	@klayout -zz -rd def=$(BUILD)/final/rrc.def -rd tech=$(KIT_LYT) -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+	  -rd empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/merge_gds.py > $(BUILD)/final/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
+	@tail -1 $(BUILD)/final/gds.log
+
+# hand-off views: lef, liberty for each corner in a session of its own, sdc for each mode
+VIEWS := $(addprefix $(BUILD)/views/,rrc.lef rrc_slow.lib rrc_typical.lib rrc_fast.lib rrc_func.sdc rrc_shift.sdc)
+
+views: $(VIEWS)
+
+$(BUILD)/views/inputs.sha: $(BUILD)/final/rrc.odb $(SDC_DEPS) $(VIEW_SCRIPTS) FORCE
+	$(stamp)
+
+view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst rrc_%,%,$(basename $(notdir $(1)))))
+
+$(VIEWS): $(BUILD)/views/inputs.sha
+	@echo "views: $(BUILD)/views/log_$(call view_of,$@).txt"
+	@VIEW=$(call view_of,$@) SDC_FILES="$(if $(filter %shift.sdc,$@),$(SDC_SHIFT),$(SDC_FUNC))" \
+	  IN_DIR=$(BUILD)/final OUT_DIR=$(BUILD)/views $(PNR) flow/views.tcl > $(BUILD)/views/log_$(call view_of,$@).txt 2>&1 \
+	  || (tail -30 $(BUILD)/views/log_$(call view_of,$@).txt; exit 1)
+
+# targets that sign-off does not measure, on the routed database and its parasitics
+targets: $(BUILD)/final/rrc.odb
+	@mkdir -p $(BUILD)/targets
+	@for corner in slow fast; do \
+	  DB_FILE=$(BUILD)/final/rrc.odb PARASITICS=$(BUILD)/final/rrc_$$corner.spef CORNER=$$corner SDC_FILES="$(SDC_FUNC)" \
+	    OUT_FILE=$(BUILD)/targets/figures_$$corner.tsv $(PNR) scripts/layout_figures.tcl \
+	    > $(BUILD)/targets/log_$$corner.txt 2>&1 || { tail -20 $(BUILD)/targets/log_$$corner.txt; exit 1; }; \
+	done
+	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv
+
+# the whole block from a clean build, then sign-off and the project's own targets
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
+
+equiv: $(BUILD)/eqcheck/passed
 
 check-floorplan: $(BUILD)/place/rrc.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/rrc.def --placed $(BUILD)/place/rrc.def
@@ -67,20 +156,20 @@ early: $(BUILD)/place/rrc.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/rrc.def -j $(THREADS)
 
 # picture of the latest layout stage
-LAYOUT_DEF = $(lastword $(wildcard $(BUILD)/floorplan/rrc.def $(BUILD)/place/rrc.def))
+LAYOUT_DEF = $(lastword $(wildcard $(addprefix $(BUILD)/,floorplan/rrc.def place/rrc.def cts/rrc.def route/rrc.def final/rrc.def)))
 PICTURE ?= doc/layout.png
 
 picture:
 	@test -n "$(LAYOUT_DEF)" || (echo "picture: no layout yet, run make floorplan"; exit 1)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DEF) IMAGE_FILE=$(PICTURE) IMAGE_WIDTH=600 \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/picture.log; exit 1)
+	@klayout -zz -rd def=$(LAYOUT_DEF) -rd lefs="$(KIT_LEFS)" -rd out=$(PICTURE) -rd width=600 \
+	  -r scripts/layout_picture.py > $(BUILD)/picture.log 2>&1 || (grep -v Warning $(BUILD)/picture.log | tail -20; exit 1)
+	@tail -1 $(BUILD)/picture.log
 
 model:
 	bash model/run_models.sh
 
 ci:
-	bash .ci/run
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

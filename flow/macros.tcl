@@ -46,13 +46,13 @@ place_sram [lindex $log_rams 0] $log_x $log_y R0
 # left column is mirrored so that every way faces the central channel.
 set right_x [snap [expr {$log_x - $pin_channel - $way_width}] 0.054]
 set left_x [snap [expr {$right_x - $pin_channel - $way_width}] 0.054]
-set gap [expr {($core_top - $core_bottom - 4 * $way_height) / 3.0}]
+set gap [expr {($core_top - $core_bottom - 4 * $way_height - 2 * $way_gap) / 3.0}]
 set shadow_y [snap [expr {$core_bottom + $gap}] 2.16]
-set request_y [snap [expr {$shadow_y + 2 * $way_height + $gap}] 2.16]
+set request_y [snap [expr {$shadow_y + 2 * $way_height + $way_gap + $gap}] 2.16]
 
 foreach {ways base_y} [list $request_ways $request_y $shadow_ways $shadow_y] {
   lassign $ways way0 way1 way2 way3
-  set upper_y [expr {$base_y + $way_height}]
+  set upper_y [expr {$base_y + $way_height + $way_gap}]
   place_sram $way0 $left_x $upper_y MY
   place_sram $way1 $left_x $base_y MY
   place_sram $way2 $right_x $upper_y R0

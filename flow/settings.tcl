@@ -13,17 +13,22 @@ set macro_masters {fakeram_256x64 fakeram7_64x256}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
-# slow corner, lvt and slvt
-set liberty_files {}
-foreach vt {LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# corners, lvt and slvt. The srams have one typical view, which serves every corner.
+set corner_liberty_files {}
+foreach {corner code} {slow SS typical TT fast FF} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz]
+    }
+    lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_*.lib]
   }
-  lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  dict set corner_liberty_files $corner $files
 }
-foreach macro $macro_masters {
-  lappend liberty_files $lib_dir/$macro.lib
-}
+set liberty_files [dict get $corner_liberty_files slow]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICGx*_ASAP7_75t_L DFFHQN*_SL SDF*_SL}
 set slvt_share_limit 32
 
@@ -33,6 +38,9 @@ set aspect_ratio 2.0
 set die_margin 1.08
 set macro_halo 1.08
 set pin_channel 12.0
+# stacked ways stand apart, because the lowest pin of the upper way is too near the lower
+# way's M4 obstruction for the router's spacing rules
+set way_gap 0.48
 set tap_distance 25
 set request_table_pattern *req*
 set shadow_table_pattern *shadow*
@@ -63,7 +71,35 @@ set scan_band 1.08
 set place_density 0.62
 set detail_max_displacement {20 5}
 
+# clock tree
+set timing_corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_sink_cluster_size 20
+set clock_sink_cluster_diameter 40
+set clock_ndr root_only
+set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set clock_gate_pattern ICG*
+set setup_margin 0
+set hold_margin 10
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_wire_layer M5
+set clock_min_routing_layer M4
+# the kit's usual 0.25 left about a hundred gcell edges full at the edges of the sram columns.
+# The horizontal layers keep no share back: M2 and M4 end at the sram pins, and M6 is the one
+# horizontal layer over the macros. Any share there left one to four edges full after the repairs.
+set global_route_adjustments {M2-M7 0.1 M2 0.0 M4 0.0 M6 0.0}
+set global_route_iterations 100
+set antenna_margin 10
+# gaps beside slvt cells take slvt fill, for the implant
+set fill_cells {}
+foreach vt {L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Hold the figures of scripts/layout_figures.tcl to the clock, Gray pointer and cell targets of the specification."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+INSERTION_PS = 350.0
+CORE_SKEW_PS = 80.0
+LANE_SKEW_PS = 40.0
+DIRECTION_SKEW_PS = 80.0
+GRAY_SKEW_PS = 500.0
+GATED_SHARE_PCT = 90.0
+SLVT_SHARE_PCT = 32.0
+CLOCKS = ["core_clk", "fclk_m2s", "fclk_s2m", "hclk"]
+DIRECTIONS = {"fclk_m2s": "m2s", "fclk_s2m": "s2m"}
+LANES = 4
+LANE_BITS = 34
+CAPTURE = re.compile(r"^u_capture_(m2s|s2m)\.pin_(valid|lanes\\?\[(\d+)\\?\])")
+
+
+class FigureError(Exception):
+    pass
+
+
+def read_figures(path):
+    figures = {"latency": defaultdict(dict), "sram": defaultdict(dict), "gray": defaultdict(list),
+               "gate": defaultdict(list)}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise FigureError(f"{path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            if fields[0] in ("latency", "sram") and len(fields) == 5:
+                early, late = float(fields[3]), float(fields[4])
+                figures[fields[0]][fields[1]][fields[2]] = (early, late)
+            elif fields[0] == "gate" and len(fields) == 6:
+                figures["gate"][fields[1]].append((int(fields[3]), (float(fields[4]), float(fields[5]))))
+            elif fields[0] == "gray" and len(fields) == 6:
+                figures["gray"][fields[1]].append((fields[2], fields[3], float(fields[4]), float(fields[5])))
+            elif fields[0] in ("flops", "cells") and len(fields) == 3:
+                figures[fields[0]] = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "area" and len(fields) == 4:
+                figures["area"] = tuple(float(value) for value in fields[1:])
+            else:
+                raise ValueError
+        except ValueError:
+            raise FigureError(f"{path}:{number}: unreadable line: {line}")
+    for key in ("flops", "cells", "area"):
+        if key not in figures:
+            raise FigureError(f"{path}: no {key} line")
+    return figures
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.pending = []
+
+    def check(self, key, label, value, limit, unit, detail, at_most=True):
+        ok = value <= limit if at_most else value >= limit
+        bound = "at most" if at_most else "at least"
+        text = f"{value:.1f} {unit}, {bound} {limit:g}{' ' + detail if detail else ''}"
+        if ok:
+            self.passed += 1
+            print(f"PASS {label}: {text}")
+        else:
+            self.failed += 1
+            print(f"FAIL {label}: {text}")
+            self.pending.append(f"layout.{key}  {text}")
+        print(f"FIGURE {key} {value:.1f}")
+
+    def broken(self, label, reason):
+        self.failed += 1
+        print(f"FAIL {label}: {reason}")
+
+
+def middle(early_late):
+    return (early_late[0] + early_late[1]) / 2
+
+
+def spread(values):
+    return max(values) - min(values)
+
+
+def check_clocks(checker, figures, corner):
+    latency = figures["latency"]
+    for clock in CLOCKS:
+        pins = latency.get(clock)
+        if not pins:
+            checker.broken(f"{clock} insertion delay", f"no register latencies at {corner}")
+            continue
+        insertion = max(middle(times) for times in pins.values())
+        checker.check(f"{clock}_insertion_ps", f"{clock} insertion delay", insertion, INSERTION_PS, "ps",
+                      f"(latest of {len(pins)} registers at {corner})")
+
+    core = latency.get("core_clk")
+    if core:
+        skew = spread([middle(times) for times in core.values()])
+        checker.check("core_clk_skew_ps", "core_clk skew", skew, CORE_SKEW_PS, "ps",
+                      f"(over {len(core)} registers at {corner})")
+
+    for clock, direction in DIRECTIONS.items():
+        lanes = defaultdict(list)
+        capture = []
+        for name, times in latency.get(clock, {}).items():
+            match = CAPTURE.match(name)
+            if not match or match.group(1) != direction:
+                continue
+            capture.append(middle(times))
+            if match.group(3) is not None:
+                lanes[int(match.group(3)) // LANE_BITS].append(middle(times))
+        if len(capture) != LANES * LANE_BITS + 1 or sorted(lanes) != list(range(LANES)):
+            checker.broken(f"{direction} capture skew",
+                           f"{len(capture)} capture flops in lanes {sorted(lanes)}, expected {LANES * LANE_BITS + 1}")
+            continue
+        for lane in range(LANES):
+            checker.check(f"{direction}_lane{lane}_skew_ps", f"{direction} lane {lane} capture skew",
+                          spread(lanes[lane]), LANE_SKEW_PS, "ps", f"(at {corner})")
+        checker.check(f"{direction}_capture_skew_ps", f"{direction} capture skew across the direction",
+                      spread(capture), DIRECTION_SKEW_PS, "ps", f"(valid and four lanes at {corner})")
+
+    for clock in CLOCKS:
+        pins = latency.get(clock)
+        if not pins:
+            continue
+        flops = [middle(times) for times in pins.values()]
+        reached = [f"flops {min(flops):.1f} to {max(flops):.1f}"]
+        for level, name in ((1, "first gates"), (2, "second gates")):
+            gates = [middle(times) for gate_level, times in figures["gate"].get(clock, []) if gate_level == level]
+            if gates:
+                reached.insert(len(reached) - 1, f"{name} {min(gates):.1f} to {max(gates):.1f}")
+        print(f"NOTE {clock} reaches its " + ", ".join(reached) + f" ps at {corner}"
+              + (f", skew over all registers {spread([middle(times) for times in pins.values()]):.1f} ps"
+                 if clock != "core_clk" else ""))
+
+    means = {clock: sum(middle(times) for times in pins.values()) / len(pins)
+             for clock, pins in latency.items() if pins}
+    for clock, pins in sorted(figures["sram"].items()):
+        if clock not in means:
+            continue
+        offsets = [middle(times) - means[clock] for times in pins.values()]
+        print(f"NOTE {clock} sram clock pins {min(offsets):+.1f} to {max(offsets):+.1f} ps from the register mean"
+              f" at {corner}, not a target")
+
+
+def check_gray(checker, figures, corner):
+    pointers = figures["gray"]
+    if len(pointers) != 4:
+        checker.broken(f"gray pointer skew at {corner}", f"{len(pointers)} pointer synchronizers found, expected 4")
+        return
+    for pointer, bits in sorted(pointers.items()):
+        if len(bits) != 4 or len({launch for _, launch, _, _ in bits}) != 1:
+            checker.broken(f"{pointer} skew at {corner}", f"{len(bits)} first-stage bits or mixed launching clocks")
+            continue
+        skew = max(late for _, _, _, late in bits) - min(early for _, _, early, _ in bits)
+        checker.check(f"{pointer}_skew_{corner}_ps", f"{pointer} bit skew", skew, GRAY_SKEW_PS, "ps",
+                      f"(latest late minus earliest early arrival at stage1/D, at {corner})")
+
+
+def check_cells(checker, figures):
+    flops, gated = figures["flops"]
+    cells, slvt = figures["cells"]
+    core_area, cell_area, macro_area = figures["area"]
+    if flops == 0 or cells == 0 or core_area <= 0:
+        checker.broken("cell counts", f"{flops} flops, {cells} cells, core {core_area} um2")
+        return
+    checker.check("gated_flop_share_pct", "flops behind a clock gate", 100.0 * gated / flops, GATED_SHARE_PCT, "%",
+                  f"({gated} of {flops})", at_most=False)
+    checker.check("slvt_share_pct", "SLVT share of cells", 100.0 * slvt / cells, SLVT_SHARE_PCT, "%",
+                  f"({slvt} of {cells}, without taps, fill and decap)")
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    print(f"NOTE utilization {utilization:.1f}% (cells, taps and macros over a core of {core_area:.0f} um2),"
+          f" no limit after the floorplan")
+    print(f"FIGURE utilization_pct {utilization:.1f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--slow", required=True, help="figures at the slow corner")
+    parser.add_argument("--fast", required=True, help="figures at the fast corner")
+    arguments = parser.parse_args()
+
+    checker = Checker()
+    try:
+        slow = read_figures(arguments.slow)
+        fast = read_figures(arguments.fast)
+    except FigureError as error:
+        print(f"FAIL figures: {error}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
+
+    check_clocks(checker, slow, "slow")
+    check_gray(checker, slow, "slow")
+    check_gray(checker, fast, "fast")
+    check_cells(checker, slow)
+
+    if checker.pending:
+        print("rows for signoff/pending:")
+        for row in checker.pending:
+            print(f"  {row}")
+    print(f"{checker.passed} passed, {checker.failed} failed")
+    sys.exit(1 if checker.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
