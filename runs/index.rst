@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup slack of
+core_clk at SS in func mode (the 1.0 ns clocks' target is no worse than
+-50 ps at placement), hold is the worst hold slack, area is the standard-cell
+area reported by the stage. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - p1
+     - RTL of 05:07, before commit
+     - placement
+     - -414.4
+     - -826,151
+     - 
+     - 
+     - 
+     - 93,020 synthesized
+     - 21,228 with macros
+     - 001
+   * - s1
+     - 211c120
+     - synthesis
+     - -471.3 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 92,573
+     - 20,974 with macros
+     - 001
+   * - s2
+     - c80a9ac (write buffer 32)
+     - synthesis
+     - -351.2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 79,722
+     - 19,638 with macros
+     - 001
+   * - s3
+     - c80a9ac
+     - placement
+     - +50.3
+     - 0
+     - +27.0 (ideal clocks)
+     - 
+     - 
+     - 67,903 synthesized, 80,688 placed with taps
+     - 17,771 with macros
+     - 002
+   * - s4
+     - 0358bfd
+     - placement
+     - +55.9
+     - 0
+     - +30.6 (ideal clocks)
+     - 
+     - 
+     - 66,438 synthesized
+     - 17,700 with macros
+     - 002
