@@ -55,3 +55,13 @@ reason = "four-phase request and acknowledge of the register bridge, each throug
 scheme = "qualified"
 from = ["u_reg_bridge.request_address", "u_reg_bridge.request_write", "u_reg_bridge.request_data", "u_reg_bridge.acknowledge_data"]
 reason = "the request bundle is held while the request is high and taken after the synchronized request, the read data is held while the acknowledge is high and taken after the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_data[56]", "evt_data[57]", "evt_data[58]", "evt_data[63]"]
+reason = "event bits [58:56] are specified as zero, and bit 63 is the top bit of a kind code whose largest value is below 8"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and both pairs get the same response"
