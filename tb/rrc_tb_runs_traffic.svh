@@ -492,10 +492,14 @@
     flush(S2M, edge_number);
     expect_event(K_MISMATCH, S2M, 16'h0405, line, edge_number, 1'b0, signature(payload_of(32'h0998)),
                  signature(payload_of(32'h0403)));
-    // an M2S crc error empties it
+    // an M2S crc error empties it, and a later drain to another set brings no way of it back
     send_flit(M2S, s_empty(), s_empty(), s_empty(), s_empty(), 1'b1, edge_number);
     expect_event(K_CRC_ERROR, M2S, 0, 0, edge_number);
     wait_cycles(40);
+    put_memwr(16'h0407, 40'h12_3456_7877, 32'h0407);
+    flush(M2S, edge_number);
+    put_ndr(16'h0407);
+    flush(S2M, edge_number);
     put_memrd(16'h0406, line);
     flush(M2S, edge_number);
     put_drs(16'h0406, 32'h0997);
@@ -504,8 +508,8 @@
     read_counters();
     expect_count("late errors", C_ORPHANS, 1);
     expect_count("late errors", C_NDR_ORPHANS, 1);
-    expect_count("late errors", C_NDR_MATCHED, 1);
-    expect_count("late errors", C_WRITES, 1);
+    expect_count("late errors", C_NDR_MATCHED, 2);
+    expect_count("late errors", C_WRITES, 2);
     expect_count("late errors", C_READS, 3);
     expect_count("late errors", C_MISMATCHES, 2);
     expect_count("late errors", C_UNCHECKED, 1);
@@ -540,6 +544,25 @@
     expect_count("write expiry", C_MISMATCHES, delta(C_WRITES_EXPIRED) == 1 ? 1 : 0);
     expect_count("write expiry", C_UNCHECKED, delta(C_WRITES_EXPIRED) == 1 ? 0 : 1);
     note($sformatf("write expiry: %0d writes expired", delta(C_WRITES_EXPIRED)));
+
+    // Reads in the first sets of four groups of eight, returned after the sweep has aged most of
+    // them and before it expires any; a later read keeps the sweep going. Only that read expires,
+    // so an age bit left behind by a lookup shows as an extra expiry.
+    snapshot_all();
+    for (int k = 0; k < 4; k++) put_memrd(tag_in_set(8'(8'h08 + 64 * k), 8'h31), {32'h1300_0000, 8'(k)});
+    send_slots(M2S, edge_number);
+    wait_until_edge(edge_number + 190);
+    for (int k = 0; k < 4; k++) put_drs(tag_in_set(8'(8'h08 + 64 * k), 8'h31), 32'h0600 + 32'(k));
+    flush(S2M, edge_number);
+    put_memrd(tag_in_set(8'h30, 8'h32), 40'h13_0000_0030);
+    flush(M2S, edge_number);
+    wait_cycles(600);
+    read_counters();
+    expect_count("aged returns", C_READS, 5);
+    expect_count("aged returns", C_UNCHECKED, 4);
+    expect_count("aged returns", C_READS_EXPIRED, 1);
+    expect_others_zero("aged returns", '{C_M2S_FLITS, C_S2M_FLITS, C_READS, C_UNCHECKED, C_READS_EXPIRED});
+    check_events("aged returns");
     check_log("errors");
   endtask
 
