@@ -200,6 +200,7 @@
     logic [15:0] lookup_tags [$];
     logic [15:0] prefill_tags [$];
     logic [39:0] lu;
+    logic [39:0] lk;
     watchdog_ns = 120000.0;
     all_resets();
     lock_both();
@@ -300,14 +301,21 @@
     expect_count("stale entries", C_UNCHECKED, 32);
     expect_others_zero("stale entries", '{C_M2S_FLITS, C_S2M_FLITS, C_READS, C_UNCHECKED});
 
-    // write buffer full of pending writes: untracked write, and its line reads unchecked
+    // write buffer full of pending writes: untracked write, and its line reads unchecked. A read of
+    // a known line inserted before the buffer frees that line's drained entry returns wrong data
+    // after more than 33 later drains and losses: the loss of its group must still make it unchecked.
     snapshot_all();
     lu = 40'h06_0000_0a45;
+    lk = 40'h06_0000_0b29;
+    put_memwr(16'h2002, lk, 32'h2002);
     put_memwr(16'h2000, lu, 32'h2000);
     flush(M2S, edge_number);
+    put_ndr(16'h2002);
     put_ndr(16'h2000);
     flush(S2M, edge_number);
-    for (int k = 0; k < WB_ENTRIES; k++) put_memwr(16'h2100 + 16'(k), 40'h06_0001_0000 + 40'(k * 257), 32'h2100 + 32'(k));
+    put_memrd(16'h2200, lk);
+    flush(M2S, edge_number);
+    for (int k = 0; k < WB_ENTRIES; k++) put_memwr(16'h2100 + 16'(k), 40'h06_0001_0010 + 40'(k * 257), 32'h2100 + 32'(k));
     flush(M2S, edge_number);
     put_memwr(16'h2001, lu, 32'h2001);
     flush(M2S, edge_number);
@@ -320,14 +328,22 @@
     flush(S2M, edge_number);
     for (int k = 0; k < WB_ENTRIES; k++) put_ndr(16'h2100 + 16'(k));
     flush(S2M, edge_number);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 8 * round; k < 8 * round + 8; k++) put_memwr(16'h2300 + 16'(k), {32'h0600_0200 + 32'(k), 8'(8'h50 + k % 4)}, 32'h2300 + 32'(k));
+      flush(M2S, edge_number);
+      for (int k = 8 * round; k < 8 * round + 8; k++) put_ndr(16'h2300 + 16'(k));
+      flush(S2M, edge_number);
+    end
+    put_drs(16'h2200, 32'h2003);
+    flush(S2M, edge_number);
     check_events("write buffer full");
     read_counters();
-    expect_count("write buffer full", C_WRITES, WB_ENTRIES + 1);
+    expect_count("write buffer full", C_WRITES, WB_ENTRIES + 26);
     expect_count("write buffer full", C_WRITES_UNTRACKED, 1);
-    expect_count("write buffer full", C_NDR_MATCHED, WB_ENTRIES + 1);
+    expect_count("write buffer full", C_NDR_MATCHED, WB_ENTRIES + 26);
     expect_count("write buffer full", C_NDR_ORPHANS, 1);
-    expect_count("write buffer full", C_READS, 1);
-    expect_count("write buffer full", C_UNCHECKED, 1);
+    expect_count("write buffer full", C_READS, 2);
+    expect_count("write buffer full", C_UNCHECKED, 2);
     expect_others_zero("write buffer full", '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_WRITES_UNTRACKED,
                                                C_NDR_MATCHED, C_NDR_ORPHANS, C_READS, C_UNCHECKED});
 
