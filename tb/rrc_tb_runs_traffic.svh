@@ -774,6 +774,32 @@
                                   C_DUPLICATE_TAGS, C_ORPHANS, C_READS, C_WRITES, C_NDR_MATCHED});
     check_log("races");
 
+    // An eviction loses a value of its set's group: a wrong return of a known line of that group,
+    // read before five drains to another set of the group, is unchecked.
+    snapshot_all();
+    l1 = 40'h25_0000_0003;
+    put_memwr(16'h1030, l1, 32'h5a00);
+    flush(M2S, edge_number);
+    put_ndr(16'h1030);
+    flush(S2M, edge_number);
+    put_memrd(16'h1130, l1);
+    flush(M2S, edge_number);
+    for (int k = 0; k < 5; k++) begin
+      put_memwr(16'h1031 + 16'(k), {32'h2500_0100 + 32'(k), 8'h23}, 32'h5a01 + 32'(k));
+      flush(M2S, edge_number);
+      put_ndr(16'h1031 + 16'(k));
+      flush(S2M, edge_number);
+    end
+    put_drs(16'h1130, 32'h5aff);
+    flush(S2M, edge_number);
+    check_events("evicted group");
+    read_counters();
+    expect_count("evicted group", C_WRITES, 6);
+    expect_count("evicted group", C_NDR_MATCHED, 6);
+    expect_count("evicted group", C_READS, 1);
+    expect_count("evicted group", C_UNCHECKED, 1);
+    expect_others_zero("evicted group", '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_READS, C_UNCHECKED});
+
     // MemRd and DRS of one tag at pin offsets from -8 to +12 cycles; the MemRd's insert waits
     // behind three others for the same way SRAM
     for (int d = -8; d <= 12; d++) begin
