@@ -76,3 +76,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 66,438 synthesized
      - 17,700 with macros
      - 002
+   * - f1
+     - bd42b79
+     - GDS, sign-off in parts (so1 to so3)
+     - +37.6 (sign-off, SS)
+     - 0
+     - +7.3 (FF), +17.6 (shift, SS)
+     - 0
+     - 0 router violations
+     - 67,762 synthesized, 81,090 placed with taps
+     - 13,573 cells, die 37,507
+     - 003
