@@ -38,3 +38,8 @@ bench:
 	  poppy sim -I tb -I tb/models $(RTL_FILES) tb/models/*.sv tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$test \
 	    > $(BUILD)/bench/$${test#+test=}.log 2>&1 || { tail -20 $(BUILD)/bench/$${test#+test=}.log; exit 1; }; \
 	done
+
+# scan shift through the chains of the routed netlist
+.PHONY: scan-shift
+scan-shift: $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
+	bash tools/scan_shift.sh $(BUILD)/scan_shift $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
