@@ -357,6 +357,40 @@
     // the log ring wraps, and its records hold the events
     reg_write(A_READ_TIMEOUT, 32'h0);
     lock_both();
+
+    // A write that reuses entry 0 waits for an older write of its line in entry 1, whose NDR comes
+    // last. It must drain once that one has, so that only its own value is allowed afterwards.
+    snapshot_all();
+    line = 40'h16_0000_0f0b;
+    put_memwr(16'h3401, 40'h16_0000_0001, 32'h3401);
+    flush(M2S, edge_number);
+    put_ndr(16'h3401);
+    flush(S2M, edge_number);
+    put_memwr(16'h3402, line, 32'h3402);
+    for (int k = 0; k < WB_ENTRIES - 2; k++) put_memwr(16'h3410 + 16'(k), {32'h1600_0100 + 32'(k), 8'(8'h10 + k)}, 32'h3410 + 32'(k));
+    flush(M2S, edge_number);
+    for (int k = 0; k < WB_ENTRIES - 2; k++) put_ndr(16'h3410 + 16'(k));
+    flush(S2M, edge_number);
+    put_memwr(16'h3403, line, 32'h3403);
+    flush(M2S, edge_number);
+    put_ndr(16'h3403);
+    flush(S2M, edge_number);
+    put_ndr(16'h3402);
+    flush(S2M, edge_number);
+    put_memrd(16'h3501, line);
+    flush(M2S, edge_number);
+    put_drs(16'h3501, 32'h3402);
+    flush(S2M, edge_number);
+    expect_event(K_MISMATCH, S2M, 16'h3501, line, edge_number, 1'b0, signature(payload_of(32'h3402)),
+                 signature(payload_of(32'h3403)));
+    check_events("line chain through a reused entry");
+    read_counters();
+    expect_count("line chain through a reused entry", C_WRITES, WB_ENTRIES + 1);
+    expect_count("line chain through a reused entry", C_NDR_MATCHED, WB_ENTRIES + 1);
+    expect_count("line chain through a reused entry", C_READS, 1);
+    expect_count("line chain through a reused entry", C_MISMATCHES, 1);
+    expect_others_zero("line chain through a reused entry", '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_READS, C_MISMATCHES});
+
     fill_set(full_set);
     untracked_reads(70, 1'b1, 1'b1);
     line = 40'h09_8765_4321;
@@ -406,7 +440,32 @@
     reg_read(A_COUNTERS + 12'(4 * C_S2M_FLITS), data);
     if (count_before < 200 || data > 40) fail($sformatf("counter clear under traffic: S2M_FLITS %0d before, %0d after", count_before, data));
     stop_streams();
-    reg_expect(A_LOG_STATUS, 32'(8'h40 | ((70 + 1 + 2) % 64)), "LOG_STATUS at the end");
+    reg_expect(A_LOG_STATUS, 32'(8'h40 | ((1 + 70 + 1 + 2) % 64)), "LOG_STATUS at the end");
+
+    // Every entry has drained, the first-drained ones are freed in order, and the line chain above
+    // leaves entry 4 to the second write here. That write gets no NDR and must expire, which makes a
+    // wrong return of a known line of its group, read before, unchecked.
+    snapshot_all();
+    reg_write(A_WRITE_TIMEOUT, 32'h1);
+    put_memwr(16'h3201, 40'h15_0000_0024, 32'h3201);
+    put_memwr(16'h3204, 40'h15_0000_0044, 32'h3204);
+    flush(M2S, edge_number);
+    put_ndr(16'h3201);
+    flush(S2M, edge_number);
+    put_memrd(16'h3301, 40'h15_0000_0024);
+    flush(M2S, edge_number);
+    wait_cycles(900);
+    put_drs(16'h3301, 32'h32ff);
+    flush(S2M, edge_number);
+    check_events("expired write's group");
+    read_counters();
+    expect_count("expired write's group", C_WRITES, 2);
+    expect_count("expired write's group", C_NDR_MATCHED, 1);
+    expect_count("expired write's group", C_WRITES_EXPIRED, 1);
+    expect_count("expired write's group", C_READS, 1);
+    expect_count("expired write's group", C_UNCHECKED, 1);
+    expect_others_zero("expired write's group", '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_WRITES_EXPIRED,
+                                                   C_READS, C_UNCHECKED});
   endtask
 
   static task set_ready(input logic value);
