@@ -82,7 +82,9 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set clock_gate_pattern ICG*
 set setup_margin 0
-set hold_margin 10
+# routed parasitics read up to 11 ps less hold at the log sram's data pins than
+# the global-route estimate that the last repair sees
+set hold_margin 20
 
 # routing
 set min_routing_layer M2
