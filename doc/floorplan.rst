@@ -12,10 +12,10 @@ and event unit in the east, the AHB slave along the north edge and the scan
 ports along the south edge.
 
 The floorplan is built by ``flow/floorplan.tcl`` with the settings in
-``flow/settings.tcl``. The figures on this page come from ``make floorplan``
-and ``make place`` on the RTL as of this revision (93,020 synthesized cells,
-20,376 flops). They are recomputed by every run, because the outline follows
-the synthesized area until the RTL is frozen.
+``flow/settings.tcl``. The outline below is that of the frozen RTL (last
+changed in commit 518b34e, 67,771 synthesized cells, 17,761 flops), from ``make floorplan`` in
+run f2. The script still derives it from the synthesized area, so an RTL
+change after the freeze shows up as a new outline.
 
 Outline
 =======
@@ -35,17 +35,17 @@ tracks. The die adds 1.08 um on every side for the pins.
    * - Quantity
      - Value
    * - standard cells with scan flops
-     - 15,693 um2
-   * - taps and end caps (4,200 cells of 0.029 um2)
-     - 122 um2
+     - 10,768 um2
    * - SRAMs (8 x 16.72 x 42.0 plus 33.25 x 46.8)
      - 7,174 um2
+   * - taps and end caps
+     - 1,471 um2
    * - core
-     - 147.258 x 294.840 um (43,418 um2, 1,092 rows)
+     - 135.108 x 271.080 um (36,625 um2)
    * - die
-     - 149.418 x 297.000 um
+     - 137.268 x 273.240 um (37,507 um2)
    * - utilization at the floorplan
-     - 53.1%
+     - 53.0%
 
 Macros
 ======

@@ -276,3 +276,13 @@ Every functional flop has a synchronous reset from its own domain's reset
 input, which keeps it scan-replaceable. Every clock-gate enable includes the
 reset, so gated flops see it. The synchronizers of the other domains' resets
 are listed under Crossings in the clocking page.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 518b34e. Synthesis gives 67,771 cells and
+17,789 um2 with the SRAMs, and 17,942 um2 once the scan flops are swapped in.
+At the starting utilization of 53% on a 2:1 outline this gives a core of
+135.108 by 271.080 um and a die of 137.268 by 273.240 um (37,507 um2), as the
+floorplan page derives. After the freeze an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit.
