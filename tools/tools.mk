@@ -43,3 +43,7 @@ bench:
 .PHONY: scan-shift
 scan-shift: $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
 	bash tools/scan_shift.sh $(BUILD)/scan_shift $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
+
+# four-state reset check of the rtl
+fourstate:
+	bash tools/fourstate.sh $(BUILD)/fourstate $(RTL_FILES)
