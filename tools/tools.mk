@@ -47,3 +47,7 @@ scan-shift: $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
 # four-state reset check of the rtl
 fourstate:
 	bash tools/fourstate.sh $(BUILD)/fourstate $(RTL_FILES)
+
+# idle against full-load standard-cell power of the final netlist
+idle-power: $(BUILD)/final/rrc.odb
+	bash tools/power_ratio.sh $(BUILD)/power $(BUILD)/final $(RTL_FILES)
