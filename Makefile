@@ -32,8 +32,8 @@ KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fakeram.*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views targets signoff model bench equiv picture \
-  check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views targets signoff model bench equiv picture fourstate scan-shift \
+  idle-power check-floorplan early ci clean FORCE
 
 all: place
 
@@ -145,6 +145,9 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) idle-power || status=1; \
 	exit $$status
 
 equiv: $(BUILD)/eqcheck/passed
