@@ -87,3 +87,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 67,762 synthesized, 81,090 placed with taps
      - 13,573 cells, die 37,507
      - 003
+   * - f2
+     - 3e84bb7
+     - GDS, whole sign-off so4 (OPEN)
+     - +48.4 (sign-off, SS)
+     - 0
+     - +13.2 (FF), +33.2 (SS)
+     - 0
+     - 0 router violations
+     - 67,762 synthesized
+     - 14,333 cells, die 37,507
+     - 004
