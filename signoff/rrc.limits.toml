@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 495
+
+# outline fixed at RTL freeze: 53% starting utilization on a 2:1 die of 137.268 x 273.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 37508
