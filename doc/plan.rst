@@ -3,8 +3,8 @@ rrc: design specification
 ==================================
 
 ``rrc`` is the CXL.mem read-return correlator of the x4 link analyzer. One
-copy watches one link. It is a flat ASAP7 block of about 50,000 placed
-instances with nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C). What
+copy watches one link. It is a flat ASAP7 block of 67,771 synthesized
+cells and 72,363 placed instances (78,414 with taps) with nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C). What
 is seen at its ports is specified in the interface specification (ports,
 registers and observed behaviour). This page describes how the block is built.
 The floorplan and the clocks have their own pages.
@@ -286,3 +286,69 @@ At the starting utilization of 53% on a 2:1 outline this gives a core of
 135.108 by 271.080 um and a die of 137.268 by 273.240 um (37,507 um2), as the
 floorplan page derives. After the freeze an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit.
+
+Size
+----
+
+The requirements estimate about 50,000 placed instances. The block exceeds
+that at the smallest accepted write-buffer depth, without padding and
+without cutting a function. The figures below are those of run f2 (the
+frozen RTL, ``make gds``). Placed instances are counted after placement and
+its repairs, routed ones after the clock tree, hold repair and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - Synthesized cells (16 write-buffer entries, run 001 s3 and f2)
+     - 67,771
+   * - Synthesized cells with 32 write-buffer entries (run 001 s2)
+     - 79,722
+   * - Placed instances without taps
+     - 72,363
+   * - Placed instances with taps
+     - 78,414
+   * - Routed instances without taps, fill and decap
+     - 92,955
+   * - Flops
+     - 17,761
+
+.. list-table:: Flops by unit (f2)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Request table (valid and age bits, insert queue, pipeline)
+     - 3,297
+   * - Write buffer (16 entries)
+     - 3,242
+   * - Event unit (event queue) and its counters
+     - 2,886 and 768
+   * - Shadow table (valid bits, operation pipeline)
+     - 1,222
+   * - FIFOs, m2s and s2m
+     - 1,155 each
+   * - Parsers, m2s and s2m
+     - 757 and 451
+   * - Loss record
+     - 623
+   * - Event merges, m2s and s2m
+     - 474 each
+   * - Tracker pipeline
+     - 487
+   * - Log
+     - 281
+   * - Capture, m2s and s2m
+     - 137 each
+   * - Register bridge and AHB registers
+     - 133 and 81
+
+Flops are most of the area. The request table's valid and age bits
+(4 ways by 256 sets, 2,048 flops) are fixed by the table's organization, and
+the event queue and the FIFOs by the stated depths. Every flop of the kit's
+scan family has an inverted output only, which costs about 8,000 inverters.
+The write-buffer depth moves the size most, and 16 entries is the low end of
+the accepted range. The estimate of 50,000 instances therefore cannot be
+reached with the stated function, and the outline was sized from the
+measured area instead.
