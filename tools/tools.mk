@@ -51,3 +51,8 @@ fourstate:
 # idle against full-load standard-cell power of the final netlist
 idle-power: $(BUILD)/final/rrc.odb
 	bash tools/power_ratio.sh $(BUILD)/power $(BUILD)/final $(RTL_FILES)
+
+# idle power by clock, clock-tree level and unit, after idle-power
+.PHONY: power-breakdown
+power-breakdown: $(BUILD)/final/rrc.odb
+	bash tools/power_breakdown.sh $(BUILD)/power $(BUILD)/final
