@@ -98,3 +98,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 67,762 synthesized
      - 14,333 cells, die 37,507
      - 004
+   * - pw1
+     - c8dfe62 (layout of f2)
+     - idle power breakdown of the final database, no change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 008
