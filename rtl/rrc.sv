@@ -60,6 +60,7 @@ module rrc
   rrc_capture u_capture_m2s (
     .clk(fclk_m2s),
     .rst_n(m2s_rst_n),
+    .test_enable(scan_en),
     .valid(m2s_valid),
     .lane0(m2s_lane0),
     .lane1(m2s_lane1),
@@ -99,6 +100,7 @@ module rrc
   rrc_capture u_capture_s2m (
     .clk(fclk_s2m),
     .rst_n(s2m_rst_n),
+    .test_enable(scan_en),
     .valid(s2m_valid),
     .lane0(s2m_lane0),
     .lane1(s2m_lane1),

@@ -171,8 +171,17 @@ module rrc_async_fifo
     end
   end
 
-  // entries below the synchronized write pointer are stable
-  assign read_data = entry_data[read_count[2:0]];
+  // entries below the synchronized write pointer are stable. only a non-idle
+  // entry drives the data, so an idle stream leaves the read multiplexer still.
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_count[2:0] == 3'(i) && entry_code[i] == IDLE_NONE) begin
+        read_data = read_data | entry_data[i];
+      end
+    end
+  end
+
   assign read_idle_code = entry_code[read_count[2:0]];
   assign read_lost_mark = entry_lost[read_count[2:0]];
 

@@ -5,6 +5,7 @@ module rrc_capture
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic rst_n,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic test_enable,
   input  logic valid,
   input  logic [33:0] lane0,
   input  logic [33:0] lane1,
@@ -17,14 +18,48 @@ module rrc_capture
 
   logic pin_valid;
   logic [135:0] pin_lanes;
+  logic [135:0] lanes;
+  logic [7:0] pin_framing;
   logic slot_zero;
   logic [7:0] framing;
 
-  // pin flops without reset or enable, so that each sits next to its pin. the fifo
-  // drops beats taken while rst_n is low, so the reset is not used here.
+  assign lanes = {lane3, lane2, lane1, lane0};
+
+  // pin flops without reset, so that each sits next to its pin. the fifo drops
+  // beats taken while rst_n is low, so the reset is not used here.
   always_ff @(posedge clk) begin
     pin_valid <= valid;
-    pin_lanes <= {lane3, lane2, lane1, lane0};
+    pin_framing <= lanes[135:128];
+  end
+
+  assign pin_lanes[135:128] = pin_framing;
+
+  // the slot bits of each lane are gated. a gate opens while the pins or the
+  // flops hold a nonzero value, so a shut gate holds zero where zero arrives and
+  // the flops always equal the pins of the edge before. an idle stream of zero
+  // slots leaves them unclocked. the flops have no reset, so no reset term.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    localparam int LOW = 34 * lane;
+    localparam int HIGH = lane == 3 ? 127 : 34 * lane + 33;
+
+    logic lane_enable;
+    logic lane_clk;
+    logic [HIGH-LOW:0] pin_slot;
+
+    assign lane_enable = (|lanes[HIGH:LOW]) | (|pin_slot);
+
+    rrc_clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(lane_enable),
+      .test_enable(test_enable),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      pin_slot <= lanes[HIGH:LOW];
+    end
+
+    assign pin_lanes[HIGH:LOW] = pin_slot;
   end
 
   assign beat_valid = pin_valid;

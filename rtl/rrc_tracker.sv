@@ -125,7 +125,7 @@ module rrc_tracker (
   logic [NUM_COUNTERS-1:0][2:0] check_count_add;
 
   // unit clock gate
-  assign unit_enable = rst || m2s_content_lost || s2m_content_lost || quiet_count != '0 || drs_header_now || |header_hold || lookup_valid || check_pending || check_done || drs_body_now || abort_now || body_held || stage_valid || mismatch_valid || |count_q || |unchecked_q || read_event_valid || write_event_valid || m2s_busy || s2m_busy;
+  assign unit_enable = rst || m2s_content_lost || s2m_content_lost || drs_header_now || |header_hold || lookup_valid || check_pending || check_done || drs_body_now || abort_now || body_held || stage_valid || mismatch_valid || |count_q || |unchecked_q || read_event_valid || write_event_valid || m2s_busy || s2m_busy;
 
   rrc_clock_gate u_clock_gate (
     .clk(clk),
@@ -272,8 +272,22 @@ module rrc_tracker (
     end
   end
 
-  // orphans raise no event for read_timeout x 256 cycles after lost m2s content
-  always_ff @(posedge gated_clk) begin
+  // orphans raise no event for read_timeout x 256 cycles after lost m2s content.
+  // the count has a gate of its own, so that the quiet time does not hold the
+  // tracker's branch open on an idle link
+  logic quiet_enable;
+  logic quiet_clk;
+
+  assign quiet_enable = rst || m2s_content_lost || quiet_count != '0;
+
+  rrc_clock_gate u_quiet_gate (
+    .clk(clk),
+    .enable(quiet_enable),
+    .test_enable(test_enable),
+    .gated_clk(quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
     if (rst) begin
       quiet_count <= '0;
     end else if (m2s_content_lost) begin
