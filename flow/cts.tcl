@@ -17,13 +17,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-run_hooks PRE_CTS_TCL
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-  -apply_ndr $clock_ndr {*}[hook_arguments CTS_ARGS]
-
-# each sram hangs on the register tree of its own branch: a buffer of its own at
-# its clock pin takes the place of the nearest leaf buffer, from that buffer's input
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -73,6 +66,66 @@ proc leaf_buffers {root} {
   return $found
 }
 
+# unit gates start their branches: each goes to the median of its sinks and
+# stays there, so that its branch is built outward from it and the root tree
+# reaches only the gates and the free-running flops
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+
+set unit_gates {}
+foreach inst [$block getInsts] {
+  foreach pattern $unit_gate_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend unit_gates $inst
+      break
+    }
+  }
+}
+if {[llength $unit_gates] == 0} {
+  error "cts: no unit gate matches $unit_gate_patterns"
+}
+
+foreach gate $unit_gates {
+  set sinks [gate_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    error "cts: unit gate [$gate getName] drives nothing"
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [inst_center $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $sinks] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  lassign [inst_center $gate] old_x old_y
+  $gate setLocation [expr {round($x - [[$gate getMaster] getWidth] / 2)}] [expr {round($y - [[$gate getMaster] getHeight] / 2)}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: unit gate %s with %d sinks at %.1f %.1f um, moved %.1f um" [$gate getName] [llength $sinks] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+}
+detailed_placement -max_displacement $detail_max_displacement
+foreach gate $unit_gates {
+  $gate setPlacementStatus FIRM
+}
+check_placement
+
+run_hooks PRE_CTS_TCL
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+  -apply_ndr $clock_ndr {*}[hook_arguments CTS_ARGS]
+
+# each sram hangs on the register tree of its own branch: a buffer of its own at
+# its clock pin takes the place of the nearest leaf buffer, from that buffer's input
 set sram_buffer_master [$db findMaster $sram_clock_buffer]
 set sram_index 0
 dict for {name root} $sram_clock_nets {

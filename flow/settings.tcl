@@ -81,6 +81,7 @@ set clock_ndr root_only
 set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set clock_gate_pattern ICG*
+set unit_gate_patterns {*u_clock_gate*.u_icg *u_lane_gate*.u_icg *u_quiet_gate.u_icg *u_flit_gate.u_icg}
 set setup_margin 0
 # routed parasitics read up to 11 ps less hold at the log sram's data pins than
 # the global-route estimate that the last repair sees
