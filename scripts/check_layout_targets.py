@@ -17,7 +17,9 @@ CLOCKS = ["core_clk", "fclk_m2s", "fclk_s2m", "hclk"]
 DIRECTIONS = {"fclk_m2s": "m2s", "fclk_s2m": "s2m"}
 LANES = 4
 LANE_BITS = 34
-CAPTURE = re.compile(r"^u_capture_(m2s|s2m)\.pin_(valid|lanes\\?\[(\d+)\\?\])")
+# the valid and framing flops are free-running, the slot bits of each lane sit behind the lane's gate
+CAPTURE = re.compile(r"^u_capture_(m2s|s2m)\.(?:pin_valid|pin_framing\\?\[\d+\\?\]|g_lane\\?\[(\d+)\\?\]\.pin_slot\\?\[\d+\\?\])")
+FRAMING_LANE = 3
 
 
 class FigureError(Exception):
@@ -114,8 +116,10 @@ def check_clocks(checker, figures, corner):
             if not match or match.group(1) != direction:
                 continue
             capture.append(middle(times))
-            if match.group(3) is not None:
-                lanes[int(match.group(3)) // LANE_BITS].append(middle(times))
+            if match.group(2) is not None:
+                lanes[int(match.group(2))].append(middle(times))
+            elif "pin_framing" in name:
+                lanes[FRAMING_LANE].append(middle(times))
         if len(capture) != LANES * LANE_BITS + 1 or sorted(lanes) != list(range(LANES)):
             checker.broken(f"{direction} capture skew",
                            f"{len(capture)} capture flops in lanes {sorted(lanes)}, expected {LANES * LANE_BITS + 1}")
