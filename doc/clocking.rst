@@ -82,7 +82,9 @@ With ``scan_en`` low every scan flop takes its functional input and every
 clock gate follows its enable. With ``scan_en`` high the clock gates are open
 and the resets must be inactive, as the interface specification requires
 while shifting. Capture cycles of a scan test are not timed as a mode of their
-own.
+own. ``scan_en`` is held constant in both modes, so its path to the clock
+gates is never timed. It must therefore change only while the clocks are
+stopped or the resets are asserted, or a gate could pass a short pulse.
 
 Port budgets
 ============
@@ -175,6 +177,31 @@ SRAM clock pins hang on the register tree.
      - at most 350 ps
      -
 
+Each unit gate is placed by the clock-tree stage at the median of its sinks
+and fixed there before the tree is built, so its branch is built outward from
+the gate. The root tree then reaches only the unit gates and the flops that
+run on every edge. With idle flits only and AHB quiet, these gates pass
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open in idle
+   * - ``u_tracker.u_quiet_gate``
+     - for READ_TIMEOUT x 256 cycles after lost M2S content, which every
+       forwarded reset causes
+   * - ``u_event_unit.u_counters.u_flit_gate``
+     - on every edge that counts a flit (M2S_FLITS and S2M_FLITS count idle
+       flits)
+   * - every other unit gate, the capture lane gates and the leaf gates
+     - never
+
+The flops without a gate are the capture valid and framing flops, the FIFO
+pointers, code and mark bits and synchronizers, the parsers' beat position
+and stage codes, the timestamp, the register bridge's synchronizers and the
+core reset flop.
+
 The ``core_clk`` budget at SS is 150 ps from the pin to the unit gates, 100 ps
 from the unit gates to the leaf gates and 100 ps from the leaf gates to the
 flops. With LVT buffers and two gate levels the tree lands near 380 ps, over
@@ -195,6 +222,12 @@ whose input path from the pin has delay ``d`` holds when
 125 ps + 0.9 ``d``. Where the tree is longer than that bound, hold is met by
 delay on the input path, not by a shorter tree at the capture flops alone,
 which would break the balance above.
+
+The enable of a capture lane gate comes from the pins through an OR of the
+lane's slot bits, so the same PHY hold window bounds the gate's insertion
+delay ``L``. With the gate's enable hold of up to 20 ps and an enable path
+of delay ``d``, 150 + 0.95 ``d`` >= 1.05 ``L`` + 20 + 8, so ``L`` must be at
+most 116 ps + 0.9 ``d``.
 
 Resets
 ======

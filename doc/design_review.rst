@@ -175,3 +175,80 @@ are the Murphi models run by ``make model``.
        release: beats in the first three forwarded-clock cycles may be
        dropped, and core registers answer ERROR until STATUS.CORE_READY.
      - resets
+
+Clock gating for idle power
+===========================
+
+The idle-power ratio missed its target at 18.4% (run 008), so the clock
+gating was changed after the RTL freeze. The proposed change was reviewed
+from the requirements, the specification and the change alone before its
+RTL was written, working cases on paper. It gives the tracker's quiet count,
+the two flit counters and each capture lane's slot bits gates of their own,
+qualifies the FIFO read multiplexer with the entry code, and has the
+clock-tree stage place the unit gates. No fault in function at the ports
+was found. Run 009 measures the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Unit gates placed at the corner of their sinks' box nearest the clock
+       pin. A unit whose sinks straddle the pin's height gets about 150 um
+       more clock wire on its longest branch.
+     - medium
+     - Tried at the point of the box nearest the pin (core_clk setup
+       +12.8 ps after the tree, 306 ps insertion). The gates are placed at
+       the median of their sinks instead (+58.7 ps, against +45.3 ps with the
+       gates where the placer left them).
+     - run 009, ``make targets``
+   * - C2
+     - The flow's core_clk skew report stood at 79.1 ps rise and 81.3 ps
+       fall with the gate clock pins counted, and new small branches need
+       delay to match.
+     - medium
+     - Skew over all registers is measured at both corners, and the change
+       is kept only if it stays within 80 ps. Padding buffers are counted in
+       the measured idle power, not estimated.
+     - ``make targets``, ``make idle-power``
+   * - C3
+     - A new enable held high changes nothing at the ports, so no bench run
+       catches it.
+     - medium
+     - Sign-off's mutant check proves such mutants equivalent and replaces
+       them. The idle-power check catches an enable held high as a rise in
+       idle power. Bench assertions on the gate outputs were not added,
+       because the same bench runs on the netlists, which have no internal
+       names.
+     - mutants, ``make idle-power``
+   * - C4
+     - A reset term in the lane-gate enable is redundant, since the capture
+       flops have no reset. It would be an equivalent mutant and a new timed
+       path from the forwarded resets.
+     - low
+     - The term is left out, and the specification says why.
+     - equivalence
+   * - C5
+     - ``scan_en`` is constant in both modes, so a change of it while the
+       clocks run is never timed at the gates.
+     - low
+     - The clocking page states that ``scan_en`` changes only with the
+       clocks stopped or the resets asserted.
+     - none (a rule of use)
+   * - C6
+     - The capture-gate saving was overstated (0.47 mW gross, not 0.50).
+     - low
+     - Savings are taken from the measured idle power only.
+     - run 009
+   * - C7
+     - The specification still said that the capture flops take every edge
+       and gave no hold bound for an enable from the pins.
+     - low
+     - The capture, reset and clock-tree sections were updated, with the
+       lane gate's hold bound of 116 ps + 0.9 d.
+     - ``make targets`` (lane gates at 65 to 85 ps at SS)

@@ -65,7 +65,12 @@ Capture and FIFO
 ================
 
 The capture flops take the lanes and the valid on every rising edge of the
-forwarded clock. The beat is then compared against the three idle beat forms:
+forwarded clock. The valid and the framing byte are clocked on every edge.
+The slot bits of each lane (34 bits, 26 in lane 3) are behind a lane gate
+that is open while the lane's slot bits at the pins or in the flops are not
+all zero, so the flops always hold the pins of the previous edge and a zero
+slot leaves them unclocked. The capture flops have no reset, so the lane
+gates need no reset term. The beat is then compared against the three idle beat forms:
 all zero (code 1), zero with the idle flit's CRC low byte in framing byte 2
 (code 2), and zero with its high byte in framing byte 3 (code 3). A non-idle
 beat has code 0. The class needs no beat position, so framing stays in the
@@ -73,8 +78,10 @@ core.
 
 A FIFO entry holds the 136 data bits, the two-bit code and the lost-beat mark.
 The data flops of an entry are behind a clock gate that opens only for a
-non-idle beat, so an idle stream clocks only the capture flops, the code and
-mark bits and the pointers. The write side drops a beat at a full FIFO and
+non-idle beat, so an idle stream clocks only the valid and framing capture
+flops, the code and mark bits and the pointers. The read multiplexer passes
+the data of a non-idle entry only, since the parser loads data for non-idle
+beats alone. The write side drops a beat at a full FIFO and
 sets the mark on the next beat that it writes.
 
 Pointers are four-bit Gray counts, synchronized by two flops on the other
@@ -274,7 +281,8 @@ Resets
 
 Every functional flop has a synchronous reset from its own domain's reset
 input, which keeps it scan-replaceable. Every clock-gate enable includes the
-reset, so gated flops see it. The synchronizers of the other domains' resets
+reset, so gated flops see it. The capture lane gates are the exception,
+because the capture flops have no reset. The synchronizers of the other domains' resets
 are listed under Crossings in the clocking page.
 
 RTL freeze
