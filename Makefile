@@ -110,21 +110,36 @@ $(BUILD)/final/rrc.gds: $(BUILD)/final/gds.sha
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	@tail -1 $(BUILD)/final/gds.log
 
-# hand-off views: lef, liberty for each corner in a session of its own, sdc for each mode
-VIEWS := $(addprefix $(BUILD)/views/,rrc.lef rrc_slow.lib rrc_typical.lib rrc_fast.lib rrc_func.sdc rrc_shift.sdc)
+# hand-off views: lef, liberty for each corner in a session of its own, sdc for each mode, the netlist
+# with and without fill, decap and taps, and the final stage's gds and spef
+VIEW_SESSIONS := $(addprefix $(BUILD)/views/,rrc.lef rrc_slow.lib rrc_typical.lib rrc_fast.lib rrc_func.sdc rrc_shift.sdc \
+  rrc.v rrc_physical.v)
+VIEW_CORNERS := slow typical fast
+VIEW_LINKS := $(BUILD)/views/rrc.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rrc_$(corner).spef)
 
-views: $(VIEWS)
+views: $(VIEW_SESSIONS) $(VIEW_LINKS)
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/rrc.odb $(SDC_DEPS) $(VIEW_SCRIPTS) FORCE
 	$(stamp)
 
-view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst rrc_%,%,$(basename $(notdir $(1)))))
+view_of = $(if $(filter %.lef,$(1)),lef,$(if $(filter %/rrc.v,$(1)),netlist,$(patsubst rrc_%,%,$(basename $(notdir $(1))))))
 
-$(VIEWS): $(BUILD)/views/inputs.sha
+$(VIEW_SESSIONS): $(BUILD)/views/inputs.sha
 	@echo "views: $(BUILD)/views/log_$(call view_of,$@).txt"
 	@VIEW=$(call view_of,$@) SDC_FILES="$(if $(filter %shift.sdc,$@),$(SDC_SHIFT),$(SDC_FUNC))" \
 	  IN_DIR=$(BUILD)/final OUT_DIR=$(BUILD)/views $(PNR) flow/views.tcl > $(BUILD)/views/log_$(call view_of,$@).txt 2>&1 \
 	  || (tail -30 $(BUILD)/views/log_$(call view_of,$@).txt; exit 1)
+	@test -s $@ || (echo "views: $@ was not written"; exit 1)
+
+# the gds and the spef are the final stage's own files, linked rather than copied
+$(BUILD)/views/rrc.gds: $(BUILD)/final/rrc.gds
+	@mkdir -p $(@D)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(BUILD)/views/rrc_%.spef: $(BUILD)/final/rrc.odb
+	@mkdir -p $(@D)
+	@test -s $(BUILD)/final/rrc_$*.spef || (echo "views: no $(BUILD)/final/rrc_$*.spef"; exit 1)
+	@ln -f $(BUILD)/final/rrc_$*.spef $@ 2>/dev/null || cp $(BUILD)/final/rrc_$*.spef $@
 
 # targets that sign-off does not measure, on the routed database and its parasitics
 targets: $(BUILD)/final/rrc.odb

@@ -4,13 +4,18 @@ set view $::env(VIEW)
 set out $::env(OUT_DIR)
 
 # one corner a session, since with several loaded a view takes the slow corner's clock to output
-set corner [expr {$view in {lef func shift} ? "slow" : $view}]
+set corner [expr {$view in {slow typical fast} ? $view : "slow"}]
 read_libraries $corner
 read_db $::env(IN_DIR)/rrc.odb
 set ::clock_tree_built 1
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/rrc.lef
+} elseif {$view eq "physical"} {
+  write_verilog $out/rrc_physical.v
+} elseif {$view eq "netlist"} {
+  # fill, decap and taps carry no function, so the logical netlist leaves them out
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $out/rrc.v
 } elseif {$view in {func shift}} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
