@@ -141,6 +141,23 @@ $(BUILD)/views/rrc_%.spef: $(BUILD)/final/rrc.odb
 	@test -s $(BUILD)/final/rrc_$*.spef || (echo "views: no $(BUILD)/final/rrc_$*.spef"; exit 1)
 	@ln -f $(BUILD)/final/rrc_$*.spef $@ 2>/dev/null || cp $(BUILD)/final/rrc_$*.spef $@
 
+# the views read back: the liberty models and the lef in a session a corner against the port budgets,
+# beside the routed database's own timing, and the gds
+VIEWS_CHECK ?= $(BUILD)/views_check
+VIEWS_CHECK_LIBS ?= $(BUILD)/views
+
+.PHONY: views-check
+views-check: views
+	@mkdir -p $(VIEWS_CHECK)
+	@for corner in $(VIEW_CORNERS); do for side in model block; do \
+	  echo "views-check: $$side $$corner"; \
+	  SIDE=$$side CORNER=$$corner VIEW_DIR=$(BUILD)/views LIB_FILE=$(VIEWS_CHECK_LIBS)/rrc_$$corner.lib IN_DIR=$(BUILD)/final \
+	    OUT_FILE=$(VIEWS_CHECK)/$${side}_$$corner.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_$${side}_$$corner.txt 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/log_$${side}_$$corner.txt; exit 1; }; \
+	done; done
+	python3 scripts/compare_views.py --dir $(VIEWS_CHECK) --corners "$(VIEW_CORNERS)" --views $(BUILD)/views \
+	  --libs $(VIEWS_CHECK_LIBS) --out $(VIEWS_CHECK)/comparison.txt
+
 # targets that sign-off does not measure, on the routed database and its parasitics
 targets: $(BUILD)/final/rrc.odb
 	@mkdir -p $(BUILD)/targets
