@@ -158,6 +158,19 @@ views-check: views
 	python3 scripts/compare_views.py --dir $(VIEWS_CHECK) --corners "$(VIEW_CORNERS)" --views $(BUILD)/views \
 	  --libs $(VIEWS_CHECK_LIBS) --out $(VIEWS_CHECK)/comparison.txt
 
+# endpoints that each exception of each mode covers on the routed database, with the reason above it
+.PHONY: exceptions
+exceptions: $(BUILD)/final/rrc.odb
+	@mkdir -p $(BUILD)/exceptions
+	@for mode in func shift; do \
+	  MODE=$$mode SDC_FILE=constraints/$$mode.sdc IN_DIR=$(BUILD)/final OUT_FILE=$(BUILD)/exceptions/$$mode.tsv \
+	    $(PNR) scripts/count_exceptions.tcl > $(BUILD)/exceptions/log_$$mode.txt 2>&1 \
+	    || { tail -20 $(BUILD)/exceptions/log_$$mode.txt; exit 1; }; \
+	done
+	@awk -F'\t' '{ count[$$1] += 1; if ($$5 !~ /^set_case_analysis/) endpoints[$$1] += $$3 } \
+	  END { for (mode in count) printf "exceptions: %s, %d constraints, %d path endpoints\n", mode, count[mode], endpoints[mode] }' \
+	  $(BUILD)/exceptions/func.tsv $(BUILD)/exceptions/shift.tsv
+
 # targets that sign-off does not measure, on the routed database and its parasitics
 targets: $(BUILD)/final/rrc.odb
 	@mkdir -p $(BUILD)/targets
