@@ -134,8 +134,8 @@ proc insertion {clock} {
   set late {}
   set head "($clock ^) r "
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro] || [string match $::clock_gate_pattern [get_property $cell ref_name]]} continue
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $::macro_masters || [string match $::clock_gate_pattern $master]} continue
     with_output_to_variable text {report_arrival -digits 3 $pin}
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f rise_early rise_late] != 2} {
