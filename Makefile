@@ -142,14 +142,15 @@ $(BUILD)/views/rrc_%.spef: $(BUILD)/final/rrc.odb
 	@ln -f $(BUILD)/final/rrc_$*.spef $@ 2>/dev/null || cp $(BUILD)/final/rrc_$*.spef $@
 
 # the views read back: the liberty models and the lef in a session a corner against the port budgets,
-# beside the routed database's own timing, and the gds
+# beside the routed database's own timing; the netlist, spef and sdc views against the routed database;
+# and the gds
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEWS_CHECK_LIBS ?= $(BUILD)/views
 
 .PHONY: views-check
 views-check: views
 	@mkdir -p $(VIEWS_CHECK)
-	@for corner in $(VIEW_CORNERS); do for side in model block; do \
+	@for corner in $(VIEW_CORNERS); do for side in model block routed netlist; do \
 	  echo "views-check: $$side $$corner"; \
 	  SIDE=$$side CORNER=$$corner VIEW_DIR=$(BUILD)/views LIB_FILE=$(VIEWS_CHECK_LIBS)/rrc_$$corner.lib IN_DIR=$(BUILD)/final \
 	    OUT_FILE=$(VIEWS_CHECK)/$${side}_$$corner.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_$${side}_$$corner.txt 2>&1 \

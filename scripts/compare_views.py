@@ -5,6 +5,9 @@ import sys
 from pathlib import Path
 
 TOLERANCE_PS = 3.0
+# the sdc view's budget reference registers are those nearest the mean arrival at SS, where it is written
+SDC_VIEW_CORNER = "slow"
+REFERENCE_DRIFT_PS = 10.0
 CORNER_CONDITIONS = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
 SUPPLY_LAYER = "M7"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -208,6 +211,25 @@ def main():
             earliest = value(block, clock, "insertion_earliest")
             latest = value(block, clock, "insertion_latest")
             lines.append(f"{corner:8} {clock:8} insertion mean {mean:.1f}, earliest {earliest:.1f}, latest {latest:.1f} ps")
+
+    # netlist, spef and sdc views against the routed database with the block's own constraints
+    for corner in corners:
+        routed = read_figures(args.dir / f"routed_{corner}.tsv")
+        netlist = read_figures(args.dir / f"netlist_{corner}.tsv")
+        if not routed or not netlist:
+            continue
+        for clock, check in sorted(routed):
+            from_routed = value(routed, clock, check)
+            from_netlist = value(netlist, clock, check)
+            if from_netlist is None:
+                fail(f"{corner} {clock} {check}: not timed from the netlist views")
+                continue
+            difference = from_netlist - from_routed
+            bound = TOLERANCE_PS if corner == SDC_VIEW_CORNER else REFERENCE_DRIFT_PS
+            if abs(difference) > bound:
+                fail(f"{corner} {clock} {check}: netlist views {from_netlist:.2f}, routed database {from_routed:.2f} ps")
+            lines.append(f"{corner:8} {clock:8} {check:13} netlist views {from_netlist:9.2f}, routed {from_routed:9.2f},"
+                         f" diff {difference:6.2f}")
 
     # corners of the models must order slow, typical, fast
     for group, by_corner in clock_to_output.items():

@@ -38,7 +38,7 @@ proc source {args} {
     return
   }
   set result [uplevel 1 [list source_file {*}$args]]
-  if {[file tail $file] eq "sdc.tcl"} {
+  if {[file tail $file] eq "sdc.tcl" && $::side in {model block}} {
     proc ::at_mean_arrival {clock} { list -clock $clock }
   }
   return $result
@@ -89,8 +89,22 @@ if {$side eq "model"} {
   source $platform_dir/setRC.tcl
   set_propagated_clock [all_clocks]
   read_spef $::env(IN_DIR)/rrc_$corner.spef
+} elseif {$side eq "routed"} {
+  read_libraries $corner
+  read_db $::env(IN_DIR)/rrc.odb
+  set ::clock_tree_built 1
+  read_sdc $constraints_dir/func.sdc
+  source $platform_dir/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $::env(IN_DIR)/rrc_$corner.spef
+} elseif {$side eq "netlist"} {
+  read_libraries $corner
+  read_verilog $view_dir/rrc.v
+  link_design rrc
+  read_sdc $view_dir/rrc_func.sdc
+  read_spef $view_dir/rrc_$corner.spef
 } else {
-  error "read_views: SIDE is model or block, not $side"
+  error "read_views: SIDE is model, block, routed or netlist, not $side"
 }
 
 # worst path of a group; slack and data arrival in ps
@@ -101,6 +115,20 @@ proc worst {delay args} {
   }
   set path [lindex $paths 0]
   return [list [get_property $path slack] [get_property $path arrival]]
+}
+
+# the netlist, spef and sdc views against the routed database, both with the block's own constraints
+if {$side in {routed netlist}} {
+  foreach clock [all_clocks] {
+    foreach {delay check} {max setup min hold} {
+      set found [worst $delay -to $clock]
+      if {[llength $found]} {
+        figure [get_name $clock] ${check}_slack [format %.2f [lindex $found 0]]
+      }
+    }
+  }
+  close $out
+  exit
 }
 
 foreach {group clock inputs outputs} $port_groups {
