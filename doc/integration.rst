@@ -302,8 +302,10 @@ on the reference register. A difference over 3 ps, a port without a LEF pin,
 supplies off M7, a missing obstruction layer, a model whose voltage and
 temperature are not its corner's, or corners whose clock-to-output does not
 fall from SS to FF fails the check. It also reads the GDS (one top cell of the
-LEF's size, no cell without layout but the SRAMs), both netlists and the three
-SPEF files.
+LEF's size, no cell without layout but the SRAMs) and both netlists, and it
+times the netlist view with the SPEF and ``rrc_func.sdc`` views against the
+routed database with the block's own constraints, worst setup and hold of each
+clock.
 
 In v1 the model and the routed database agree within 0.40 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
@@ -396,6 +398,17 @@ arrival above for the others).
      - 437.1, 289.5
      - 319.3, 216.3
      - 254.7, 175.5
+
+The netlist, SPEF and SDC views give the routed database's worst setup and
+hold of every clock exactly at SS (for example ``core_clk`` setup +43.67 ps
+and hold +32.04 ps, v1). At TT and FF the worst setup of every clock differs
+by the same amount (+5.05 ps at TT, -5.30 ps at FF), and hold not at all.
+``rrc_func.sdc`` carries the budgets' reference registers as resolved at SS,
+and at the other corners the constraints pick the register nearest that
+corner's mean. With ``rrc_func.sdc`` read on the routed database as well, the
+TT figures are equal. A chip that times the block flat at TT or FF with this
+SDC therefore sees the mean-referenced port budgets about 5 ps off, and the
+check allows 10 ps there against 3 ps at SS.
 
 The check was seen to fail on a bad input: with the late rising table of
 ``evt_valid`` in a copy of ``rrc_slow.lib`` raised by 50 ps, it read 489.58

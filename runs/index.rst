@@ -98,3 +98,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 67,762 synthesized
      - 14,333 cells, die 37,507
      - 004
+   * - v1
+     - 0d3f32f (flow of f2)
+     - views and their readback
+     - +43.7 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 
+     - 
+     - as f2
+     - as f2
+     - 005
