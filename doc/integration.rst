@@ -50,7 +50,7 @@ folder's ``views`` folder. None of them is kept in the repository.
      - the finish stage, one extraction for every corner
    * - ``rrc_func.sdc``, ``rrc_shift.sdc``
      - the block's own constraints of each mode, with the port budgets'
-       reference registers resolved
+       reference registers resolved at SS
      - one session a mode
 
 The timing models are written from a copy of the constraints without
@@ -193,8 +193,9 @@ The project's own target check (``make targets``, f2 and v1) times the clocks
 with the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
 included. Its figures are therefore later than those above: at SS the latest
 register midpoint is 237.4 ps for ``core_clk``, 124.8 ps for ``fclk_m2s``,
-137.9 ps for ``fclk_s2m`` and 124.7 ps for ``hclk``. The driver on a forwarded
-clock pin adds about 28 ps, because those pins carry 6.8 fF.
+137.9 ps for ``fclk_s2m`` and 124.7 ps for ``hclk``. The driver adds about
+7 ps on ``core_clk`` and 25 to 28 ps on the forwarded clocks, whose pins
+carry 6.8 fF against 3.3 fF.
 
 .. list-table:: Skew (f2, v1, SS)
    :header-rows: 1
@@ -490,8 +491,8 @@ of one domain reaches another domain only through a two-flop synchronizer.
      - the core logic: table valid bits, counters, log pointer, event queue
        and both parsers, with ``evt_valid`` low. Both FIFOs are emptied.
      - The core leaves reset one ``core_clk`` cycle after ``core_rst_n`` is
-       first sampled high, with timestamp 0 in that cycle, and takes
-       ``evt_ready`` from then on. Beats are dropped until three
+       first sampled high, with timestamp 0 in that cycle, and ``evt_valid``
+       stays low until the first event. Beats are dropped until three
        forwarded-clock cycles after the release. Core registers answer ERROR
        until STATUS.CORE_READY is 1, within three ``hclk`` cycles.
    * - ``m2s_rst_n``
@@ -543,10 +544,10 @@ only with AHB quiet.
    * - SRAMs (Liberty, typical view, an estimate)
      - 19.40
      - 1.16
-   * - standard-cell leakage
+   * - standard-cell leakage, included above
      - 0.24
      - 0.27
-   * - SRAM leakage (Liberty)
+   * - SRAM leakage (Liberty), included above
      - 1.16
      - 1.16
 
@@ -743,7 +744,8 @@ What was not checked
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
   judge.
 - The timing models cover ``func`` only and were checked against the routed
-  database, not by sign-off. Capture cycles of a scan test are timed in
+  database, not by sign-off. No chip-level design has yet read the views or
+  routed to the LEF's pins. Capture cycles of a scan test are timed in
   neither mode.
 - Open items of the last sign-off run (so4): the all-module mutant draw caught
   24 of 30 (bar 85%), and idle power is 18.4% of full load (bar 15%).

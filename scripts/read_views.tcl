@@ -19,10 +19,10 @@ set port_groups {
   event core_clk {evt_ready core_rst_n} {evt_valid evt_data[*]}
 }
 
-# Port delays count from the clock edge at the block's pin in both sessions, so that the comparison does
-# not rest on the register that at_mean_arrival picks as reference. The model side takes the common
-# constraints' uncertainty, loads and global derates as a chip would: the model's delay arcs are written
-# without derates, its checks with them, and the crossings' exceptions are inside it.
+# port delays count from the clock edge at the block's pin on the model and block sides, so that the
+# comparison does not rest on the register that at_mean_arrival picks as reference. The model side takes
+# the common constraints' uncertainty, loads and global derates as a chip would: the model's delay arcs
+# are written without derates, its checks with them, and the crossings' exceptions are inside it.
 rename source source_file
 proc source {args} {
   set file [lindex $args end]
