@@ -143,7 +143,7 @@ $(BUILD)/views/rrc_%.spef: $(BUILD)/final/rrc.odb
 
 # the views read back: the liberty models and the lef in a session a corner against the port budgets,
 # beside the routed database's own timing; the netlist, spef and sdc views against the routed database;
-# and the gds
+# the lef routed to from a chip of the block alone; and the gds
 VIEWS_CHECK ?= $(BUILD)/views_check
 VIEWS_CHECK_LIBS ?= $(BUILD)/views
 
@@ -156,6 +156,10 @@ views-check: views
 	    OUT_FILE=$(VIEWS_CHECK)/$${side}_$$corner.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_$${side}_$$corner.txt 2>&1 \
 	    || { tail -20 $(VIEWS_CHECK)/log_$${side}_$$corner.txt; exit 1; }; \
 	done; done
+	@echo "views-check: abstract"
+	@SIDE=abstract CORNER=slow VIEW_DIR=$(BUILD)/views LIB_FILE=$(VIEWS_CHECK_LIBS)/rrc_slow.lib \
+	  OUT_FILE=$(VIEWS_CHECK)/abstract.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_abstract.txt 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/log_abstract.txt; exit 1; }
 	python3 scripts/compare_views.py --dir $(VIEWS_CHECK) --corners "$(VIEW_CORNERS)" --views $(BUILD)/views \
 	  --libs $(VIEWS_CHECK_LIBS) --out $(VIEWS_CHECK)/comparison.txt
 

@@ -89,6 +89,17 @@ if {$side eq "model"} {
   source $platform_dir/setRC.tcl
   set_propagated_clock [all_clocks]
   read_spef $::env(IN_DIR)/rrc_$corner.spef
+} elseif {$side eq "abstract"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $view_dir/rrc.lef
+  read_liberty $::env(LIB_FILE)
+  set wrapper [file rootname $::env(OUT_FILE)].v
+  write_wrapper $view_dir/rrc.v $wrapper
+  read_verilog $wrapper
+  link_design rrc_chip
 } elseif {$side eq "routed"} {
   read_libraries $corner
   read_db $::env(IN_DIR)/rrc.odb
@@ -115,6 +126,50 @@ proc worst {delay args} {
   }
   set path [lindex $paths 0]
   return [list [get_property $path slack] [get_property $path arrival]]
+}
+
+# a chip of the block alone, with a ring of 10.8 um, routed from its edge to every block pin. The block
+# goes down by place_macro, which puts its pins on the chip's tracks: at an origin off the 48 nm grid
+# the router finds no access point on any pin.
+if {$side eq "abstract"} {
+  set master [[ord::get_db] findMaster rrc]
+  set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set ring 10.8
+  set width [expr {double([$master getWidth]) / $units + 2 * $ring}]
+  set height [expr {double([$master getHeight]) / $units + 2 * $ring}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $ring $ring [expr {$width - $ring}] [expr {$height - $ring}]] -site $site
+  source $platform_dir/openRoad/make_tracks.tcl
+  place_macro -macro_name u_rrc -location [list $ring $ring]
+  place_pins -hor_layers $west_layer -ver_layers $north_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  global_route
+  set drc_file [file rootname $::env(OUT_FILE)]_drc.rpt
+  detailed_route -output_drc $drc_file
+  with_output_to_variable wiring {check_wiring}
+  if {![regexp {check_wiring: ([0-9]+) faults} $wiring -> faults]} {
+    error "read_views: no count in the wiring check: $wiring"
+  }
+  set channel [open $drc_file]
+  set report [read $channel]
+  close $channel
+  set markers [regexp -all -line {^\s*violation type} $report]
+  if {!$markers && [string trim $report] ne ""} {
+    error "read_views: unparsed router check report $drc_file"
+  }
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  set origin [[[ord::get_db_block] findInst u_rrc] getLocation]
+  figure abstract origin [expr {double([lindex $origin 0]) / $units}] [expr {double([lindex $origin 1]) / $units}]
+  figure abstract nets [llength [[ord::get_db_block] getNets]]
+  figure abstract routed_nets $routed
+  figure abstract drc_markers $markers
+  figure abstract wiring_faults $faults
+  close $out
+  exit
 }
 
 # the netlist, spef and sdc views against the routed database, both with the block's own constraints
