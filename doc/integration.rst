@@ -145,6 +145,13 @@ VDD and VSS are 13 vertical M7 straps each, 0.544 um wide, from y = 1.071 to
 block, so the chip routes over it on M8 and M9 only and joins the supplies from
 M8.
 
+The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
+tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
+a test chip of the block alone with a ring of 10.8 um (v1), the router reached
+all 467 pins with no marker and no wiring fault with the block at (10.8,
+10.8) um, and found no access point on any pin with the block at (11.016,
+11.340) um.
+
 Clocks
 ======
 
@@ -302,8 +309,9 @@ count from the clock edge at the block's pin, so the comparison does not rest
 on the reference register. A difference over 3 ps, a port without a LEF pin,
 supplies off M7, a missing obstruction layer, a model whose voltage and
 temperature are not its corner's, or corners whose clock-to-output does not
-fall from SS to FF fails the check. It also reads the GDS (one top cell of the
-LEF's size, no cell without layout but the SRAMs) and both netlists, and it
+fall from SS to FF fails the check. It also routes the test chip above to
+every LEF pin, reads the GDS (one top cell of the LEF's size, no cell without
+layout but the SRAMs) and both netlists, and it
 times the netlist view with the SPEF and ``rrc_func.sdc`` views against the
 routed database with the block's own constraints, worst setup and hold of each
 clock.
@@ -416,7 +424,8 @@ The check was seen to fail on a bad input: with the late rising table of
 against 436.76 ps and ended with ``views-check: FAILED, 1 problems``. A change
 of the first table entry alone (zero load) moved the arc at 5 fF by 2.3 ps and
 passed, so the check covers arcs as the chip uses them, not every entry of a
-table.
+table. A copy of the LEF with VDD moved to M6 failed it too
+(``lef: VDD is not a POWER pin on M7 alone``).
 
 Interfaces
 ==========
@@ -744,8 +753,8 @@ What was not checked
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
   judge.
 - The timing models cover ``func`` only and were checked against the routed
-  database, not by sign-off. No chip-level design has yet read the views or
-  routed to the LEF's pins. Capture cycles of a scan test are timed in
+  database, not by sign-off. Beyond the test chip of the readback, no
+  chip-level design has read the views. Capture cycles of a scan test are timed in
   neither mode.
 - Open items of the last sign-off run (so4): the all-module mutant draw caught
   24 of 30 (bar 85%), and idle power is 18.4% of full load (bar 15%).

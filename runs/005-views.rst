@@ -55,8 +55,15 @@ TT figures are equal. The check allows 10 ps there and 3 ps elsewhere.
    model: m2s_rst_n has checks against core_clk fclk_m2s
    model: s2m_rst_n has checks against core_clk fclk_s2m
    lef and gds: 137.268 x 273.24 um, 213 child cells in the gds
+   lef routed from a chip ring: 467 of 467 nets, 0 markers, 0 wiring faults, block at (10.8, 10.8) um
    fill, decap and tap cells: {'rrc.v': 0, 'rrc_physical.v': 118721}
    views-check: passed
+
+A test chip of the block alone, with a ring of 10.8 um, routed all 467 nets
+to the LEF's pins with no marker. At a first try the block stood at (11.016,
+11.340) um, off the 48 nm track grid, and the router stopped with DRT-0073 (no
+access point on 467 pins). ``place_macro`` puts the block on the grid, and the
+check uses it.
 
 The reset inputs keep checks against the other clocks because the model leaves
 out exceptions that name internal pins. The integration notes tell the chip
@@ -74,7 +81,8 @@ by 50 ps failed the check:
    views-check: FAILED, 1 problems
 
 A first try that raised only the zero-load entry moved the arc at 5 fF by
-2.3 ps and passed.
+2.3 ps and passed. A copy of the LEF with VDD on M6 in place of M7 failed with
+``lef: VDD is not a POWER pin on M7 alone``.
 
 Other figures
 =============
@@ -88,4 +96,4 @@ the path exceptions of ``func`` and 710 under those of ``shift``, 1,462 in
 all, as sign-off's exceptions check did in so4.
 
 Not done in v1: a sign-off run (the views are not among its inputs), the
-shift mode as a Liberty model, and a chip-level run on the views.
+shift mode as a Liberty model, and a chip-level run beyond the test chip.
