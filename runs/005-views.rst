@@ -55,14 +55,14 @@ TT figures are equal. The check allows 10 ps there and 3 ps elsewhere.
    model: m2s_rst_n has checks against core_clk fclk_m2s
    model: s2m_rst_n has checks against core_clk fclk_s2m
    lef and gds: 137.268 x 273.24 um, 213 child cells in the gds
-   lef routed from a chip ring: 467 of 467 nets, 0 markers, 0 wiring faults, block at (10.8, 10.8) um
+   lef routed from a chip ring: 467 of 467 nets, 0 markers, block at (10.8, 10.8) um
    fill, decap and tap cells: {'rrc.v': 0, 'rrc_physical.v': 118721}
    views-check: passed
 
 A test chip of the block alone, with a ring of 10.8 um, routed all 467 nets
 to the LEF's pins with no marker. At a first try the block stood at (11.016,
-11.340) um, off the 48 nm track grid, and the router stopped with DRT-0073 (no
-access point on 467 pins). ``place_macro`` puts the block on the grid, and the
+11.340) um, off the 48 nm track grid, and the router found no access point
+on any of the 467 pins. ``place_macro`` puts the block on the grid, and the
 check uses it.
 
 The reset inputs keep checks against the other clocks because the model leaves

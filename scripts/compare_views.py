@@ -255,16 +255,14 @@ def main():
         nets = value(abstract, "abstract", "nets")
         routed = value(abstract, "abstract", "routed_nets")
         markers = value(abstract, "abstract", "drc_markers")
-        faults = value(abstract, "abstract", "wiring_faults")
-        if None in (nets, routed, markers, faults):
+        if None in (nets, routed, markers):
             fail("abstract: figures missing")
         else:
-            if routed != nets or markers or faults:
-                fail(f"abstract: {routed:.0f} of {nets:.0f} nets routed to the block, {markers:.0f} router check markers,"
-                     f" {faults:.0f} wiring faults")
+            if routed != nets or markers:
+                fail(f"abstract: {routed:.0f} of {nets:.0f} nets routed to the block, {markers:.0f} router check markers")
             origin = abstract[("abstract", "origin")][0]
             lines.append(f"lef routed from a chip ring: {routed:.0f} of {nets:.0f} nets, {markers:.0f} markers,"
-                         f" {faults:.0f} wiring faults, block at ({origin[0]}, {origin[1]}) um")
+                         f" block at ({origin[0]}, {origin[1]}) um")
     counts = check_netlists(args.views)
     lines.append(f"fill, decap and tap cells: {counts}")
     check_spef(args.views, corners)

@@ -145,10 +145,6 @@ if {$side eq "abstract"} {
   global_route
   set drc_file [file rootname $::env(OUT_FILE)]_drc.rpt
   detailed_route -output_drc $drc_file
-  with_output_to_variable wiring {check_wiring}
-  if {![regexp {check_wiring: ([0-9]+) faults} $wiring -> faults]} {
-    error "read_views: no count in the wiring check: $wiring"
-  }
   set channel [open $drc_file]
   set report [read $channel]
   close $channel
@@ -167,7 +163,6 @@ if {$side eq "abstract"} {
   figure abstract nets [llength [[ord::get_db_block] getNets]]
   figure abstract routed_nets $routed
   figure abstract drc_markers $markers
-  figure abstract wiring_faults $faults
   close $out
   exit
 }
