@@ -77,13 +77,13 @@ Notes on the timing model:
   corner with derates of 0.90 and 1.10. Every arc through an SRAM in the
   models is therefore an estimate.
 - The SRAMs have no layout in the kit, so ``rrc.gds`` keeps their LEF
-  abstracts, as the chip's merge must.
+  abstracts, and the chip's GDS merge must allow them as well.
 
 Pins
 ====
 
-Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge (v1, from
-``rrc.lef``). Each clock sits in the middle of its bus.
+Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
+(v1, from ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -311,19 +311,18 @@ supplies off M7, a missing obstruction layer, a model whose voltage and
 temperature are not its corner's, or corners whose clock-to-output does not
 fall from SS to FF fails the check. It also routes the test chip above to
 every LEF pin, reads the GDS (one top cell of the LEF's size, no cell without
-layout but the SRAMs) and both netlists, and it
-times the netlist view with the SPEF and ``rrc_func.sdc`` views against the
-routed database with the block's own constraints, worst setup and hold of each
-clock.
+layout but the SRAMs) and both netlists, and times the netlist view with the
+SPEF and ``rrc_func.sdc`` views against the routed database with the block's
+own constraints, worst setup and hold of each clock.
 
 In v1 the model and the routed database agree within 0.40 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
-event stream (437.08 against 436.76 ps at SS), where the model's table is
-interpolated at the 5 fF load. The budget slack below takes the port delays
+event stream at FF (254.68 against 254.28 ps). The budget slack below takes
+the port delays
 from their own reference (the clock pin for the forwarded buses, the mean
 arrival above for the others).
 
-.. list-table:: Worst budget slack by port group, from the Liberty models (v1, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (v1, ps)
    :header-rows: 1
 
    * - Ports
@@ -754,15 +753,15 @@ What was not checked
   judge.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
-  chip-level design has read the views. Capture cycles of a scan test are timed in
-  neither mode.
-- Open items of the last sign-off run (so4): the all-module mutant draw caught
-  24 of 30 (bar 85%), and idle power is 18.4% of full load (bar 15%).
+  chip-level design has read the views. Capture cycles of a scan test are
+  timed in neither mode.
+- Two items stay open: the all-module mutant draw of sign-off caught 24 of 30
+  (bar 85%, so4), and idle power is 18.4% of full load (bar 15%, f2 and v1).
 
 ECO
 ===
 
 Changes made to the routed block as an ECO after this hand-off, with their
 own sign-off configuration and figures, are described in the ECO page of these
-documents. The views of an ECO'd block are written and read back by the same
-``make views`` and ``make views-check`` from its final database.
+documents. ``make views`` and ``make views-check`` read the final stage's
+database, so they serve a block changed by an ECO alike.
