@@ -148,7 +148,7 @@ M8.
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
 a test chip of the block alone with a ring of 10.8 um (v1), the router reached
-all 467 pins with no marker of its checks with the block at (10.8,
+all 467 pins with an empty check report with the block at (10.8,
 10.8) um, and found no access point on any pin with the block at (11.016,
 11.340) um.
 
