@@ -110,21 +110,71 @@ $(BUILD)/final/rrc.gds: $(BUILD)/final/gds.sha
 	  || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	@tail -1 $(BUILD)/final/gds.log
 
-# hand-off views: lef, liberty for each corner in a session of its own, sdc for each mode
-VIEWS := $(addprefix $(BUILD)/views/,rrc.lef rrc_slow.lib rrc_typical.lib rrc_fast.lib rrc_func.sdc rrc_shift.sdc)
+# hand-off views: lef, liberty for each corner in a session of its own, sdc for each mode, the netlist
+# with and without fill, decap and taps, and the final stage's gds and spef
+VIEW_SESSIONS := $(addprefix $(BUILD)/views/,rrc.lef rrc_slow.lib rrc_typical.lib rrc_fast.lib rrc_func.sdc rrc_shift.sdc \
+  rrc.v rrc_physical.v)
+VIEW_CORNERS := slow typical fast
+VIEW_LINKS := $(BUILD)/views/rrc.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rrc_$(corner).spef)
 
-views: $(VIEWS)
+views: $(VIEW_SESSIONS) $(VIEW_LINKS)
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/rrc.odb $(SDC_DEPS) $(VIEW_SCRIPTS) FORCE
 	$(stamp)
 
-view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst rrc_%,%,$(basename $(notdir $(1)))))
+view_of = $(if $(filter %.lef,$(1)),lef,$(if $(filter %/rrc.v,$(1)),netlist,$(patsubst rrc_%,%,$(basename $(notdir $(1))))))
 
-$(VIEWS): $(BUILD)/views/inputs.sha
+$(VIEW_SESSIONS): $(BUILD)/views/inputs.sha
 	@echo "views: $(BUILD)/views/log_$(call view_of,$@).txt"
 	@VIEW=$(call view_of,$@) SDC_FILES="$(if $(filter %shift.sdc,$@),$(SDC_SHIFT),$(SDC_FUNC))" \
 	  IN_DIR=$(BUILD)/final OUT_DIR=$(BUILD)/views $(PNR) flow/views.tcl > $(BUILD)/views/log_$(call view_of,$@).txt 2>&1 \
 	  || (tail -30 $(BUILD)/views/log_$(call view_of,$@).txt; exit 1)
+	@test -s $@ || (echo "views: $@ was not written"; exit 1)
+
+# the gds and the spef are the final stage's own files, linked rather than copied
+$(BUILD)/views/rrc.gds: $(BUILD)/final/rrc.gds
+	@mkdir -p $(@D)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(BUILD)/views/rrc_%.spef: $(BUILD)/final/rrc.odb
+	@mkdir -p $(@D)
+	@test -s $(BUILD)/final/rrc_$*.spef || (echo "views: no $(BUILD)/final/rrc_$*.spef"; exit 1)
+	@ln -f $(BUILD)/final/rrc_$*.spef $@ 2>/dev/null || cp $(BUILD)/final/rrc_$*.spef $@
+
+# the views read back: the liberty models and the lef in a session a corner against the port budgets,
+# beside the routed database's own timing; the netlist, spef and sdc views against the routed database;
+# the lef routed to from a chip of the block alone; and the gds
+VIEWS_CHECK ?= $(BUILD)/views_check
+VIEWS_CHECK_LIBS ?= $(BUILD)/views
+
+.PHONY: views-check
+views-check: views
+	@mkdir -p $(VIEWS_CHECK)
+	@for corner in $(VIEW_CORNERS); do for side in model block routed netlist; do \
+	  echo "views-check: $$side $$corner"; \
+	  SIDE=$$side CORNER=$$corner VIEW_DIR=$(BUILD)/views LIB_FILE=$(VIEWS_CHECK_LIBS)/rrc_$$corner.lib IN_DIR=$(BUILD)/final \
+	    OUT_FILE=$(VIEWS_CHECK)/$${side}_$$corner.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_$${side}_$$corner.txt 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/log_$${side}_$$corner.txt; exit 1; }; \
+	done; done
+	@echo "views-check: abstract"
+	@SIDE=abstract CORNER=slow VIEW_DIR=$(BUILD)/views LIB_FILE=$(VIEWS_CHECK_LIBS)/rrc_slow.lib \
+	  OUT_FILE=$(VIEWS_CHECK)/abstract.tsv $(PNR) scripts/read_views.tcl > $(VIEWS_CHECK)/log_abstract.txt 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/log_abstract.txt; exit 1; }
+	python3 scripts/compare_views.py --dir $(VIEWS_CHECK) --corners "$(VIEW_CORNERS)" --views $(BUILD)/views \
+	  --libs $(VIEWS_CHECK_LIBS) --out $(VIEWS_CHECK)/comparison.txt
+
+# endpoints that each exception of each mode covers on the routed database, with the reason above it
+.PHONY: exceptions
+exceptions: $(BUILD)/final/rrc.odb
+	@mkdir -p $(BUILD)/exceptions
+	@for mode in func shift; do \
+	  MODE=$$mode SDC_FILE=constraints/$$mode.sdc IN_DIR=$(BUILD)/final OUT_FILE=$(BUILD)/exceptions/$$mode.tsv \
+	    $(PNR) scripts/count_exceptions.tcl > $(BUILD)/exceptions/log_$$mode.txt 2>&1 \
+	    || { tail -20 $(BUILD)/exceptions/log_$$mode.txt; exit 1; }; \
+	done
+	@awk -F'\t' '{ count[$$1] += 1; if ($$5 !~ /^set_case_analysis/) endpoints[$$1] += $$3 } \
+	  END { for (mode in count) printf "exceptions: %s, %d constraints, %d path endpoints\n", mode, count[mode], endpoints[mode] }' \
+	  $(BUILD)/exceptions/func.tsv $(BUILD)/exceptions/shift.tsv
 
 # targets that sign-off does not measure, on the routed database and its parasitics
 targets: $(BUILD)/final/rrc.odb

@@ -109,3 +109,25 @@ area reported by the stage. Records of the runs are beside this file.
      -
      -
      - 008
+   * - cg1
+     - 269ce90 (RTL), f2a1487 (clock tree)
+     - GDS, layout targets, idle power
+     - +48.2 (flow)
+     - 0
+     - +15.4 (flow)
+     - 
+     - 0 router violations
+     - 67,940 synthesized
+     - die 37,507
+     - 009
+   * - v1
+     - 0d3f32f (flow of f2)
+     - views and their readback
+     - +43.7 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 
+     - 
+     - as f2
+     - as f2
+     - 010
