@@ -280,10 +280,24 @@ module rrc_tb;
     busy_prefix[n + 1] = busy_prefix[n] + int'(busy);
   end
 
-  always @(posedge hclk) begin
-    if (!hresetn && monitor_on) begin
-      if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(hrdata)) bench::fail("AHB outputs unknown during hresetn");
-    end
+  // outputs in reset
+  // An output is checked from the rising edge that defines it on: the first with hresetn low, the
+  // second with core_rst_n low (the core reset is registered once). Resets change at falling edges,
+  // so the check at a falling edge sees what the last rising edge sampled.
+  int hresetn_low_edges = 0;
+  int core_rst_low_edges = 0;
+
+  always @(posedge hclk) hresetn_low_edges <= hresetn ? 0 : hresetn_low_edges + 1;
+  always @(posedge core_clk) core_rst_low_edges <= core_rst_n ? 0 : core_rst_low_edges + 1;
+
+  always @(negedge hclk) begin
+    if (hresetn_low_edges >= 1 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
+      bench::fail($sformatf("AHB outputs in hresetn: hreadyout %b hresp %b hrdata %h, expected 1 0 0", hreadyout, hresp, hrdata));
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_low_edges >= 2 && (evt_valid !== 1'b0 || evt_data !== 64'h0))
+      bench::fail($sformatf("event port in core reset: evt_valid %b evt_data %h, expected 0 0", evt_valid, evt_data));
   end
 
   // ahb master, counters and log
