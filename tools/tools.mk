@@ -37,6 +37,9 @@ bench:
 	  echo "bench $$test"; \
 	  poppy sim -I tb -I tb/models $(RTL_FILES) tb/models/*.sv tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$test \
 	    > $(BUILD)/bench/$${test#+test=}.log 2>&1 || { tail -20 $(BUILD)/bench/$${test#+test=}.log; exit 1; }; \
+	  if grep -q '^BENCH FAIL' $(BUILD)/bench/$${test#+test=}.log || [ "$$(grep '^BENCH ' $(BUILD)/bench/$${test#+test=}.log | tail -1)" != "BENCH PASS" ]; then \
+	    grep -m 10 '^ERROR\|^BENCH' $(BUILD)/bench/$${test#+test=}.log; exit 1; \
+	  fi; \
 	done
 
 # scan shift through the chains of the routed netlist
@@ -44,9 +47,19 @@ bench:
 scan-shift: $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
 	bash tools/scan_shift.sh $(BUILD)/scan_shift $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
 
-# four-state reset check of the rtl
+# four-state reset check of the rtl, and of the final netlist
+GATE_NETLIST ?= $(BUILD)/final/rrc.v
+
 fourstate:
 	bash tools/fourstate.sh $(BUILD)/fourstate $(RTL_FILES)
+
+.PHONY: fourstate-netlist gatesim
+fourstate-netlist: $(GATE_NETLIST)
+	bash tools/fourstate.sh $(BUILD)/fourstate_netlist --netlist $(GATE_NETLIST)
+
+# every bench run on the final netlist, four-state and two-state
+gatesim: $(GATE_NETLIST)
+	bash tools/gatesim.sh $(BUILD)/gatesim $(GATE_NETLIST)
 
 # idle against full-load standard-cell power of the final netlist
 idle-power: $(BUILD)/final/rrc.odb
