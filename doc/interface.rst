@@ -100,8 +100,8 @@ All signals are active high except the resets.
      - scan chains, ``scan_out`` is 0 in the RTL
 
 Every output is driven from a flip-flop. ``evt_valid``, ``evt_data``,
-``hreadyout``, ``hrdata`` and ``hresp`` have defined values in every cycle in
-which their clock runs and their reset is low.
+``hreadyout``, ``hrdata`` and ``hresp`` have defined values from the edge
+given under Outputs in reset on, while their reset is low and after it.
 
 Flits on the forwarded buses
 ============================
@@ -659,6 +659,64 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
 A beat that reaches the pins in the three forwarded-clock cycles after
 ``core_rst_n`` rises may be dropped. With framing by CRC this costs at most the
 flit it belongs to.
+
+Outputs in reset
+----------------
+
+Every reset is sampled at rising edges of its own clock, and every output
+but ``scan_out`` comes from a flop behind its unit's clock gate, whose enable
+includes the reset. An output takes its reset value at the edge below, counted
+from the first rising edge that samples the reset low, and holds it until the
+first rising edge of its clock that samples the reset high. Before that edge
+it keeps its last value, which is unknown after power-up. ``core_rst_n`` is
+registered once before it reaches the core, so the event port takes a second
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reset
+     - Value
+     - Defined from
+   * - ``hreadyout``
+     - ``hresetn``
+     - 1
+     - first rising edge of ``hclk`` with ``hresetn`` low
+   * - ``hresp``
+     - ``hresetn``
+     - 0
+     - first rising edge of ``hclk`` with ``hresetn`` low
+   * - ``hrdata``
+     - ``hresetn``
+     - 0
+     - first rising edge of ``hclk`` with ``hresetn`` low
+   * - ``evt_valid``
+     - ``core_rst_n``
+     - 0
+     - second rising edge of ``core_clk`` with ``core_rst_n`` low
+   * - ``evt_data``
+     - ``core_rst_n``
+     - 0
+     - second rising edge of ``core_clk`` with ``core_rst_n`` low
+   * - ``scan_out``
+     - none
+     - 0 in the RTL
+     - power-up in the RTL, never in the netlist
+
+In the netlist ``scan_out[i]`` follows the last flop of chain i, which may be
+a data flop without reset, so it has no defined value in functional operation.
+``m2s_rst_n`` and ``s2m_rst_n`` reset no output. The event port keeps working
+while only ``hresetn`` or a forwarded reset is low, and the AHB outputs keep
+working while only ``core_rst_n`` or a forwarded reset is low.
+
+AHB-Lite allows ``hresetn`` to be asserted asynchronously and asks the slave
+to hold ``hreadyout`` high during reset. This block meets that only from the
+first rising edge of ``hclk`` with ``hresetn`` low. Before that edge
+``hreadyout`` is unknown after power-up, and stays low when ``hresetn`` falls
+in a wait state, for up to one ``hclk`` cycle. ``hclk`` must therefore run
+while ``hresetn`` is low, and the bus must not rely on ``hreadyout`` before
+that edge.
 
 Scan
 ====
