@@ -1,10 +1,11 @@
 #!/bin/bash
 # every bench run on a gate netlist in poppy: four-state from unknown registers, and two-state
 # from a random start
-# usage: tools/gatesim.sh OUT_DIR NETLIST
+# usage: tools/gatesim.sh OUT_DIR NETLIST [RUN..], RUN as in design.json (+test=idle), all by default
 set -uo pipefail
 out_dir=$1
 netlist=$(realpath "$2")
+shift 2
 mkdir -p "$out_dir"
 out_dir=$(realpath "$out_dir")
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -19,6 +20,7 @@ fi
 
 # runs and bench files as design.json lists them
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ "$#" -eq 0 ] || runs=("$@")
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"
 if [ "${#runs[@]}" -eq 0 ] || [ -z "$top" ] || [ "${#bench[@]}" -eq 0 ]; then
