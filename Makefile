@@ -147,6 +147,8 @@ signoff:
 	$(MAKE) targets || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) fourstate-netlist || status=1; \
+	$(MAKE) gatesim || status=1; \
 	$(MAKE) idle-power || status=1; \
 	exit $$status
 
