@@ -188,13 +188,17 @@ targets: $(BUILD)/final/rrc.odb
 
 # the whole block from a clean build, then sign-off and the project's own targets
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) exceptions || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) fourstate-netlist || status=1; \
