@@ -32,10 +32,14 @@ set liberty_files [dict get $corner_liberty_files slow]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICGx*_ASAP7_75t_L DFFHQN*_SL SDF*_SL}
 set slvt_share_limit 32
 
-# floorplan
+# floorplan: outline frozen with the rtl
+set die_width 137.268
+set die_height 273.240
+set die_margin 1.08
+set core_width 135.108
+set core_height 271.080
 set target_utilization 0.53
 set aspect_ratio 2.0
-set die_margin 1.08
 set macro_halo 1.08
 set pin_channel 12.0
 # stacked ways stand apart, because the lowest pin of the upper way is too near the lower
