@@ -184,6 +184,27 @@ def check_outline(checker, design, settings):
                   f"die {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um")
 
 
+def check_frozen_outline(checker, design, settings, label):
+    units = design["units"]
+    margin = round(float(settings["die_margin"]) * units)
+    die_width = round(float(settings["die_width"]) * units)
+    die_height = round(float(settings["die_height"]) * units)
+    core_width = round(float(settings["core_width"]) * units)
+    core_height = round(float(settings["core_height"]) * units)
+    expected_die = (0, 0, die_width, die_height)
+    expected_core = (margin, margin, margin + core_width, margin + core_height)
+    die = design["die"]
+    core = core_box(design)
+    consistent = die_width == core_width + 2 * margin and die_height == core_height + 2 * margin
+
+    def box(corners):
+        return "(" + " ".join(f"{value / units:.3f}" for value in corners) + ")"
+
+    checker.check(f"frozen outline, {label}", die == expected_die and core == expected_core and consistent,
+                  f"die {box(die)} against {box(expected_die)}, core {box(core)} against {box(expected_core)}"
+                  + ("" if consistent else ", settings: die is not core plus twice the margin"))
+
+
 def macros_of(design, lef):
     return {name: component for name, component in design["components"].items()
             if lef[component["master"]]["class"] == "BLOCK"}
@@ -497,6 +518,8 @@ def main():
         sys.exit(f"check_floorplan: masters without LEF: {' '.join(sorted(unknown))}")
 
     check_utilization(checker, floorplan, lef, settings)
+    check_frozen_outline(checker, floorplan, settings, "floorplan")
+    check_frozen_outline(checker, placed, settings, "placed")
     check_outline(checker, placed, settings)
     boxes = check_macros(checker, placed, lef, settings)
     check_halos(checker, placed, lef, settings, boxes)
