@@ -12,40 +12,59 @@ and event unit in the east, the AHB slave along the north edge and the scan
 ports along the south edge.
 
 The floorplan is built by ``flow/floorplan.tcl`` with the settings in
-``flow/settings.tcl``. The outline below is that of the frozen RTL (last
-changed in commit 518b34e, 67,771 synthesized cells, 17,761 flops), from ``make floorplan`` in
-run f2. The script still derives it from the synthesized area, so an RTL
-change after the freeze shows up as a new outline.
+``flow/settings.tcl``. The outline is fixed with the RTL: the die and core
+sizes stand in the floorplan settings, and an RTL change moves the
+utilization, not the outline.
 
 Outline
 =======
 
-The core area is the area of the standard cells with the scan flops swapped
-in, plus the taps and the SRAMs, divided by the starting utilization of 53%.
-Every ``DFFHQNx1``, ``x2`` and ``x3`` counts as its ``SDFHx1``, ``x2`` or
-``x3`` twin, which is 0.0729 um2 larger. The width is the square root of half
-the core area, rounded to the site width (0.054 um), and the height is twice
-the width, rounded to a row count of 4 modulo 8. That row count puts the top
-edge of the core, and so the pins of the log SRAM flush with it, on the M4
-tracks. The die adds 1.08 um on every side for the pins.
+The outline was derived once, from the synthesized netlist of the frozen RTL
+(67,771 cells, of which 9 are SRAMs and 17,761 are flops). Areas are those of
+the cells' LEF outlines. Every ``DFFHQNx1``, ``x2`` and ``x3`` counts as its
+``SDFHx1``, ``x2`` or ``x3`` twin, which is 0.0729 um2 larger, since the scan
+swap follows the floorplan. Taps and end caps are estimated at two end caps
+and two taps a row, 4 cells of 0.0292 um2 on each of 998 rows. The core area is
+the sum divided by the starting utilization of 53%.
+
+The width is the square root of half the core area, rounded to the site width
+(0.054 um), and the height is twice the width, rounded to a row count of 4
+modulo 8. That row count puts the top edge of the core, and so the pins of the
+log SRAM flush with it, on the M4 tracks. The die adds 1.08 um on every side
+for the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - standard cells as synthesized (67,762)
+     - 10,767.9 um2
+   * - scan twins in place of the 17,761 flops
+     - 1,294.8 um2
    * - standard cells with scan flops
-     - 10,768 um2
+     - 12,062.7 um2
    * - SRAMs (8 x 16.72 x 42.0 plus 33.25 x 46.8)
-     - 7,174 um2
-   * - taps and end caps
-     - 1,471 um2
+     - 7,174.0 um2
+   * - taps and end caps, estimated (3,992)
+     - 116.4 um2
+   * - core area at 53%
+     - 36,515 um2
+   * - core width, sqrt(36,515 / 2) = 135.12 um
+     - 2,502 sites, 135.108 um
+   * - core height, 2 x 135.108 um = 1,000.8 rows
+     - 1,004 rows, 271.080 um
    * - core
      - 135.108 x 271.080 um (36,625 um2)
    * - die
      - 137.268 x 273.240 um (37,507 um2)
-   * - utilization at the floorplan
-     - 53.0%
+
+The floorplan stage prints the utilization that the netlist gives on this
+outline, with the scan flops swapped in and the 6,051 taps and end caps that
+are actually placed (176.4 um2). For the frozen RTL it is
+(12,062.7 + 7,174.0 + 176.4) / 36,625 = 53.0%, as in run f2, whose floorplan
+the fixed outline reproduces exactly. The die area is within the
+specification's limit of 37,508 um2.
 
 Macros
 ======
@@ -243,7 +262,8 @@ Checks
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the floorplan
 and placed DEF files. It fails unless the utilization with scan flops is
-within 1% of the target, the outline is 2:1 with the long edge west, every
+within 1% of the target, the die and core of both files are exactly those of
+the settings, the outline is 2:1 with the long edge west, every
 SRAM is fixed, inside the core, overlapping nothing, turned as above and fed
 by M4 to M5 vias of both supplies, no row or cell lies within the halo, every
 pin is on its edge, half and layer with each clock in the middle of its bus,
