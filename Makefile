@@ -14,7 +14,7 @@ SDC_FUNC := constraints/func.sdc
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 SDC_SHIFT := constraints/shift.sdc
 SDC_DEPS := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl

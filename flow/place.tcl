@@ -16,6 +16,7 @@ buffer_ports
 repair_design
 repair_timing -setup
 run_hooks POST_REPAIR_TCL
+source $flow_dir/spares.tcl
 
 detailed_placement -max_displacement $detail_max_displacement
 improve_placement

@@ -66,6 +66,7 @@ set clock_roots {}
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} continue
   dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
 }
 

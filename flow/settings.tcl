@@ -75,6 +75,14 @@ set scan_band 1.08
 set place_density 0.62
 set detail_max_displacement {20 5}
 
+# spare groups for metal-only changes, one a grid point. The kit has no mux, so an
+# and-or with one of the inverters on its select stands in.
+set spare_prefix spare_
+set spare_grid {6 12}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {inv_a INVx2_ASAP7_75t_L inv_b INVx2_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L \
+  mux AO22x1_ASAP7_75t_L buffer BUFx2_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
+
 # clock tree
 set timing_corners {slow fast}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
