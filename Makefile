@@ -134,7 +134,8 @@ targets: $(BUILD)/final/rrc.odb
 	    OUT_FILE=$(BUILD)/targets/figures_$$corner.tsv $(PNR) scripts/layout_figures.tcl \
 	    > $(BUILD)/targets/log_$$corner.txt 2>&1 || { tail -20 $(BUILD)/targets/log_$$corner.txt; exit 1; }; \
 	done
-	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv
+	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv \
+	  --spares $(BUILD)/place/spares.rpt
 
 # the whole block from a clean build, then sign-off and the project's own targets
 SIGNOFF_JOBS ?= 4

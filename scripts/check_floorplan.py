@@ -387,9 +387,10 @@ def trace_chains(checker, design, lef, settings):
         net_ports[net].append(port)
 
     scan_pattern = settings["scan_flop_pattern"]
+    spare_prefix = settings["spare_prefix"]
 
     def is_scan(owner):
-        return fnmatch.fnmatchcase(components[owner]["master"], scan_pattern)
+        return fnmatch.fnmatchcase(components[owner]["master"], scan_pattern) and not owner.startswith(spare_prefix)
 
     def is_buffer(owner):
         return re.match(r"(BUF|INV|HB)", components[owner]["master"]) is not None
@@ -494,6 +495,74 @@ def trace_chains(checker, design, lef, settings):
                   f"{len(stitched)} of {len(scan_flops)} flops, chains of {min(lengths)} to {max(lengths)}")
 
 
+def check_spares(checker, design, lef, settings, boxes):
+    units = design["units"]
+    prefix = settings["spare_prefix"]
+    kinds = dict(zip(*[iter(["tie", settings["spare_tie"]] + settings["spare_cells"].split())] * 2))
+    columns, rows = (int(word) for word in settings["spare_grid"].split())
+    core = core_box(design)
+    pitch_x = (core[2] - core[0]) / columns
+    pitch_y = (core[3] - core[1]) / rows
+    pattern = re.compile(re.escape(prefix) + r"(\d+)_(\d+)_(\w+)$")
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+
+    groups = defaultdict(dict)
+    for name, component in design["components"].items():
+        match = pattern.match(name)
+        if match:
+            groups[(int(match.group(1)), int(match.group(2)))][match.group(3)] = name
+    faults = []
+    area = 0.0
+    for (column, row), members in sorted(groups.items()):
+        label = f"{prefix}{column}_{row:02d}"
+        if set(members) != set(kinds):
+            faults.append(f"{label} holds {' '.join(sorted(members))}")
+            continue
+        tie = members["tie"]
+        low = pin_net.get((tie, "L"))
+        xs = []
+        for kind, name in members.items():
+            component = design["components"][name]
+            master = component["master"]
+            width, height = lef[master]["size"]
+            area += width * height
+            if master != kinds[kind] or component["status"] != "FIXED":
+                faults.append(f"{name} is {master} {component['status']}")
+            xs.append(component["x"])
+            for pin, direction in lef[master]["pins"].items():
+                net = pin_net.get((name, pin))
+                if kind != "tie" and direction == "INPUT" and (net is None or net != low):
+                    faults.append(f"{name}/{pin} is not tied")
+                elif kind != "tie" and direction == "OUTPUT" and net is not None:
+                    faults.append(f"{name}/{pin} drives {net}")
+        if low is None or any(owner not in members.values() for owner, _ in design["nets"][low]):
+            faults.append(f"{label} tie net reaches other cells")
+        grid_x = core[0] + (column + 0.5) * pitch_x
+        grid_y = core[1] + (row + 0.5) * pitch_y
+        centre = (min(xs) + max(xs)) / 2
+        place_y = design["components"][tie]["y"]
+        if abs(centre - grid_x) > pitch_x / 2 or abs(place_y - grid_y) > 5 * ROW_HEIGHT:
+            faults.append(f"{label} at ({centre / units:.2f}, {place_y / units:.2f}) is off its grid point "
+                          f"({grid_x / units:.2f}, {grid_y / units:.2f})")
+
+    # every grid point outside the srams has its group; one over an sram may have moved or gone
+    missing = []
+    for column in range(columns):
+        for row in range(rows):
+            x = core[0] + (column + 0.5) * pitch_x
+            y = core[1] + (row + 0.5) * pitch_y
+            over_sram = any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes.values())
+            if (column, row) not in groups and not over_sram:
+                missing.append(f"{prefix}{column}_{row:02d}")
+    checker.check("spare groups", groups and not faults and not missing,
+                  f"{len(groups)} groups of {len(kinds)} cells on a {columns} x {rows} grid, {area:.1f} um2"
+                  + (f", missing: {' '.join(missing[:5])}" if missing else "")
+                  + (f", {'; '.join(faults[:4])}" if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan and scan swap")
@@ -528,6 +597,7 @@ def main():
     check_layers(checker, placed, settings)
     check_threshold_mix(checker, placed, lef, settings)
     trace_chains(checker, placed, lef, settings)
+    check_spares(checker, placed, lef, settings, boxes)
 
     print(f"{checker.passed} passed, {checker.failed} failed")
     sys.exit(1 if checker.failed else 0)

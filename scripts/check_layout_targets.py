@@ -26,7 +26,7 @@ class FigureError(Exception):
 
 def read_figures(path):
     figures = {"latency": defaultdict(dict), "sram": defaultdict(dict), "gray": defaultdict(list),
-               "gate": defaultdict(list)}
+               "gate": defaultdict(list), "spare": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -45,6 +45,8 @@ def read_figures(path):
                 figures["gray"][fields[1]].append((fields[2], fields[3], float(fields[4]), float(fields[5])))
             elif fields[0] in ("flops", "cells") and len(fields) == 3:
                 figures[fields[0]] = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "spare" and len(fields) == 7:
+                figures["spare"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]), fields[5], int(fields[6]))
             elif fields[0] == "area" and len(fields) == 4:
                 figures["area"] = tuple(float(value) for value in fields[1:])
             else:
@@ -181,10 +183,51 @@ def check_cells(checker, figures):
     print(f"FIGURE utilization_pct {utilization:.1f}")
 
 
+def check_spares(checker, figures, path):
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        checker.broken("spare cells", f"{path}: {error.strerror}")
+        return
+    placed = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 5:
+            if fields:
+                checker.broken("spare cells", f"{path}: unreadable line: {line}")
+                return
+            continue
+        placed[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+    final = figures["spare"]
+    faults = []
+    for name, (master, x, y) in sorted(placed.items()):
+        if name not in final:
+            faults.append(f"{name} is gone")
+            continue
+        final_master, final_x, final_y, status, changed = final[name]
+        if final_master != master or abs(final_x - x) > 0.001 or abs(final_y - y) > 0.001:
+            faults.append(f"{name} is {final_master} at ({final_x}, {final_y}), placed as {master} at ({x}, {y})")
+        if status not in ("LOCKED", "FIRM"):
+            faults.append(f"{name} is {status}")
+        if changed:
+            faults.append(f"{name} has {changed} pins off its tie")
+    extra = sorted(set(final) - set(placed))
+    if extra:
+        faults.append(f"{len(extra)} spare cells that placement did not make, first {extra[0]}")
+    ok = bool(placed) and not faults
+    detail = f"{len(placed)} placed, {len(final)} in the final database" + (f", {'; '.join(faults[:4])}" if faults else "")
+    if ok:
+        checker.passed += 1
+        print(f"PASS spare cells fixed, tied and in place: {detail}")
+    else:
+        checker.broken("spare cells fixed, tied and in place", detail)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="figures at the slow corner")
     parser.add_argument("--fast", required=True, help="figures at the fast corner")
+    parser.add_argument("--spares", required=True, help="spare cells as the placement stage made them")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -200,6 +243,7 @@ def main():
     check_gray(checker, slow, "slow")
     check_gray(checker, fast, "fast")
     check_cells(checker, slow)
+    check_spares(checker, slow, arguments.spares)
 
     if checker.pending:
         print("rows for signoff/pending:")

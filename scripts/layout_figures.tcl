@@ -84,11 +84,33 @@ proc clock_source {net} {
   return [list "" $gated]
 }
 
+# spare cells: place, status, and inputs off their tie or outputs in use
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_prefix* $name]} continue
+  if {![regexp "^(${spare_prefix}\\d+_\\d+)_" $name -> group]} {
+    error "layout_figures: spare cell $name is not named after its group"
+  }
+  set changed 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set tied [expr {$net ne "NULL" && [$net getName] eq "${group}_low"}]
+    if {[$mterm getIoType] eq "INPUT" && !$tied} { incr changed }
+    if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && !$tied} { incr changed }
+  }
+  set box [$inst getBBox]
+  puts $out [join [list spare $name [[$inst getMaster] getName] [format %.3f [expr {double([$box xMin]) / $dbu}]] \
+    [format %.3f [expr {double([$box yMin]) / $dbu}]] [$inst getPlacementStatus] $changed] \t]
+}
+
 # register clock pins: latency of the rising edge from their own clock
 set flops 0
 set gated_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match $spare_prefix* [$inst getName]]} continue
   if {[$master isBlock]} {
     set pin [$inst findITerm $sram_clock_pin]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {

@@ -155,8 +155,9 @@ def buffered_nets(netlist, net):
     return nets
 
 
-def trace(netlist, scan_pattern, enable_port, chain_count):
-    flops = [name for name, (cell, pins) in netlist.instances.items() if fnmatch.fnmatchcase(cell, scan_pattern)]
+def trace(netlist, scan_pattern, enable_port, chain_count, spare_prefix):
+    flops = [name for name, (cell, pins) in netlist.instances.items()
+             if fnmatch.fnmatchcase(cell, scan_pattern) and not name.startswith(spare_prefix)]
     enable_nets = buffered_nets(netlist, enable_port)
     cache = {}
     clocks = {flop: clock_root(netlist, netlist.pin(flop, "CLK"), enable_nets, cache) for flop in flops}
@@ -465,7 +466,8 @@ def main():
     if f"scan_in[{chain_count}]" in netlist.inputs or f"scan_in[{chain_count - 1}]" not in netlist.inputs:
         sys.exit(f"{args.netlist}: scan ports do not match the {chain_count} chains of {args.settings}")
 
-    chains, faults, flop_count = trace(netlist, scan_pattern, settings["scan_enable_port"], chain_count)
+    chains, faults, flop_count = trace(netlist, scan_pattern, settings["scan_enable_port"], chain_count,
+                                       settings["spare_prefix"])
     for chain in chains:
         if chain["fault"]:
             print(f"scan trace: chain {chain['index']:2d} {domains[chain['index']]:<9} FAIL, {chain['fault']}")
