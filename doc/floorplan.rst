@@ -251,6 +251,81 @@ that would end on the first stage of a synchronizer takes another flop last,
 so that ``scan_out`` never shows a metastable stage. The scan enable is
 buffered as a tree by the placement repair.
 
+Spare cells
+===========
+
+Spare groups are placed for metal-only changes after release. They are made
+after global placement and its repairs, before legalization, by
+``flow/spares.tcl`` with the settings in ``flow/settings.tcl``, and are found
+by their name prefix ``spare_``. A group is one row of abutted cells, named
+``spare_<column>_<row>_<kind>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Width (um)
+   * - ``tie``
+     - ``TIELOx1``
+     - 0.162
+   * - ``inv_a``, ``inv_b``
+     - ``INVx2``
+     - 0.216 each
+   * - ``nand``
+     - ``NAND2x1``
+     - 0.324
+   * - ``nor``
+     - ``NOR2x1``
+     - 0.324
+   * - ``mux``
+     - ``AO22x1``
+     - 0.486
+   * - ``buffer``
+     - ``BUFx2``
+     - 0.270
+   * - ``flop``
+     - ``SDFHx1``
+     - 1.350
+
+The kit has no multiplexer cell, so the and-or gate with one of the group's
+inverters on its select serves as one. Every input, the flop's ``D``, ``SI``,
+``SE`` and ``CLK`` included, is on the group's own tie net
+(``spare_<column>_<row>_low``), and every output is left open. The flop has no
+clock and is in no scan chain, and the chain stitcher skips the prefix. The
+cells and the tie net are fixed and marked do-not-touch, so repair,
+legalization and filling in later stages leave them alone. An ECO that takes
+a cell clears the mark on it and on its tie net first.
+
+A group is 3.348 um (62 sites) wide and covers 0.904 um2. The groups stand on
+a grid of 6 columns and 12 rows over the core, one at the middle of each grid
+cell, with a pitch of 22.52 by 22.59 um. Six columns put two in the west band,
+two over the table columns and two in the east band, and twelve rows keep the
+pitch square on the 2:1 outline. Every cell then lies within half a pitch in
+each direction of a grid point, about 23 um of wire. A group goes to the
+nearest free stretch of a row, within four rows of its point and half a pitch
+to either side. The 14 points over the table columns therefore move into the
+channel between them, where the compare logic is. The two points over the log SRAM
+have no free row within half a pitch and get no group.
+
+.. list-table:: Spare groups of the frozen RTL (``make place``)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - grid points
+     - 72 (6 x 12)
+   * - groups
+     - 70 (14 moved into the table channel, 2 dropped)
+   * - cells
+     - 560 (70 ties, 140 inverters, 70 each of NAND2, NOR2, AO22, buffer and flop)
+   * - area
+     - 63.3 um2
+   * - share of the cells with scan flops
+     - 0.52%
+   * - share of the core
+     - 0.17%
+
 Routing layers
 ==============
 
@@ -268,5 +343,8 @@ SRAM is fixed, inside the core, overlapping nothing, turned as above and fed
 by M4 to M5 vias of both supplies, no row or cell lies within the halo, every
 pin is on its edge, half and layer with each clock in the middle of its bus,
 the 16 chains trace from ``scan_in`` to ``scan_out`` in one domain each with
-the counts above and no synchronizer first stage last, and nothing lies above
-M7.
+the counts above and no synchronizer first stage last, nothing lies above
+M7, and every spare group is whole, fixed, tied and off the chains, within half
+a pitch of its grid point, with a group at every grid point clear of the
+SRAMs. ``make targets`` also fails unless every spare cell that placement made
+is in the final database, with its cell, place, fixed status and tie.
