@@ -79,8 +79,8 @@ way 0 at the top of the left column.
 
 The log SRAM is placed flush with the north and east edges of the core,
 unmirrored, so its pins face west into the north band. The table block stands
-one channel (12 um) west of the log SRAM, which leaves the west band wider
-than the east band for the two parsers.
+one channel (12 um) west of the log SRAM, which leaves a west band of 43.3 um
+and an east band of 44.2 um beside the tables.
 
 The free height is shared equally between the north band, the middle channel
 between the tables and the south band. SRAM positions are snapped to 2.16 um
@@ -94,26 +94,26 @@ in y, which is a multiple of both the row height (0.27 um) and the M4 pitch
      - x (um)
      - y (um)
    * - west band (capture, FIFO, parsers)
-     - 1.08 to 56.54
+     - 1.08 to 44.388
      - full height
    * - request table, left column (MY)
-     - 57.618 to 74.338
-     - 168.48 to 252.48
+     - 45.468 to 62.188
+     - 153.36 to 237.84
    * - request table, right column (R0)
-     - 86.346 to 103.066
-     - 168.48 to 252.48
+     - 74.196 to 90.916
+     - 153.36 to 237.84
    * - shadow table, left column (MY)
-     - 57.618 to 74.338
-     - 43.20 to 127.20
+     - 45.468 to 62.188
+     - 34.56 to 119.04
    * - shadow table, right column (R0)
-     - 86.346 to 103.066
-     - 43.20 to 127.20
+     - 74.196 to 90.916
+     - 34.56 to 119.04
    * - log SRAM (R0)
-     - 115.074 to 148.324
-     - 249.12 to 295.92
+     - 102.924 to 136.174
+     - 225.36 to 272.16
    * - north band, middle channel, south band
      - 
-     - 43.44, 41.28 and 42.12 high
+     - 34.32, 34.32 and 33.48 high
 
 Halos and channels
 ==================
@@ -151,13 +151,13 @@ and south pins on M5, both layers whose preferred direction crosses the edge.
      - ``fclk_m2s`` (middle), ``m2s_rst_n``, ``m2s_valid``, ``m2s_lane0`` to ``m2s_lane3``
      - 139
      - 4 um from the middle to 4 um from the top
-     - 1.02 um
+     - 0.93 um
    * - west, south half
      - M4
      - ``fclk_s2m`` (middle), ``s2m_rst_n``, ``s2m_valid``, ``s2m_lane0`` to ``s2m_lane3``
      - 139
      - 4 um from the bottom to 4 um from the middle
-     - 1.02 um
+     - 0.93 um
    * - east
      - M4
      - ``core_clk`` (middle), ``core_rst_n``, ``evt_ready``, ``evt_valid``, ``evt_data``
@@ -169,13 +169,13 @@ and south pins on M5, both layers whose preferred direction crosses the edge.
      - ``hclk`` (middle) and the AHB-Lite ports
      - 88
      - from 4 um to 4 um west of the log SRAM
-     - 1.23 um
+     - 1.09 um
    * - south
      - M5
      - ``scan_en`` (middle), ``scan_in[i]`` beside ``scan_out[i]``, chain 0 in the west
      - 33
      - 4 um from each corner
-     - 4.42 um
+     - 4.04 um
 
 The supply pins are the M7 straps of the power grid.
 
