@@ -281,7 +281,8 @@ RTL freeze
 ==========
 
 The RTL is frozen as of commit 518b34e. Synthesis gives 67,771 cells and
-17,789 um2 with the SRAMs, and 17,942 um2 once the scan flops are swapped in.
+17,789 um2 with the SRAMs (Liberty areas), and the cell outlines cover
+19,237 um2 once the scan flops are swapped in.
 At the starting utilization of 53% on a 2:1 outline this gives a core of
 135.108 by 271.080 um and a die of 137.268 by 273.240 um (37,507 um2), as the
 floorplan page derives. After the freeze an RTL change needs a reason from a
