@@ -305,8 +305,9 @@ pitch square on the 2:1 outline. Every cell then lies within half a pitch in
 each direction of a grid point, about 23 um of wire. A group goes to the
 nearest free stretch of a row, within four rows of its point and half a pitch
 to either side. The 14 points over the table columns therefore move into the
-channel between them, where the compare logic is. The two points over the log SRAM
-have no free row within half a pitch and get no group.
+channel between them, where the compare logic is. The two points over the log
+SRAM have no free row within half a pitch and get no group, so the logic
+beside the log SRAM takes spares from the groups west and south of it.
 
 .. list-table:: Spare groups of the frozen RTL (``make place``)
    :header-rows: 1
@@ -325,6 +326,10 @@ have no free row within half a pitch and get no group.
      - 0.52%
    * - share of the core
      - 0.17%
+
+The spares add 0.17 points to the utilization. Sign-off needs no entry for
+them: its structure, equivalence, RTL, crossing, gate-level simulation,
+placement and constraint checks pass on the routed block that holds them.
 
 Routing layers
 ==============
