@@ -14,7 +14,7 @@ SDC_FUNC := constraints/func.sdc
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 SDC_SHIFT := constraints/shift.sdc
 SDC_DEPS := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
@@ -184,7 +184,8 @@ targets: $(BUILD)/final/rrc.odb
 	    OUT_FILE=$(BUILD)/targets/figures_$$corner.tsv $(PNR) scripts/layout_figures.tcl \
 	    > $(BUILD)/targets/log_$$corner.txt 2>&1 || { tail -20 $(BUILD)/targets/log_$$corner.txt; exit 1; }; \
 	done
-	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv
+	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv \
+	  --spares $(BUILD)/place/spares.rpt
 
 # the whole block from a clean build, then sign-off and the project's own targets
 SIGNOFF_JOBS ?= 4

@@ -32,10 +32,14 @@ set liberty_files [dict get $corner_liberty_files slow]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICGx*_ASAP7_75t_L DFFHQN*_SL SDF*_SL}
 set slvt_share_limit 32
 
-# floorplan
+# floorplan: outline frozen with the rtl
+set die_width 137.268
+set die_height 273.240
+set die_margin 1.08
+set core_width 135.108
+set core_height 271.080
 set target_utilization 0.53
 set aspect_ratio 2.0
-set die_margin 1.08
 set macro_halo 1.08
 set pin_channel 12.0
 # stacked ways stand apart, because the lowest pin of the upper way is too near the lower
@@ -70,6 +74,14 @@ set scan_band 1.08
 # placement
 set place_density 0.62
 set detail_max_displacement {20 5}
+
+# spare groups for metal-only changes, one a grid point. The kit has no mux, so an
+# and-or with one of the inverters on its select stands in.
+set spare_prefix spare_
+set spare_grid {6 12}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {inv_a INVx2_ASAP7_75t_L inv_b INVx2_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L \
+  mux AO22x1_ASAP7_75t_L buffer BUFx2_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
 
 # clock tree
 set timing_corners {slow fast}
