@@ -295,6 +295,9 @@ At the starting utilization of 53% on a 2:1 outline this gives a core of
 135.108 by 271.080 um and a die of 137.268 by 273.240 um (37,507 um2), as the
 floorplan page derives. After the freeze an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit.
+The one such change so far is the idle-power gating of the clocking page
+(commit 269ce90, for the idle-power miss of run 008). It adds 169 synthesized
+cells, and the netlist fills 53.0% of the frozen outline.
 
 Size
 ----
