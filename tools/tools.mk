@@ -12,6 +12,10 @@ export STAGE_REPORT_TCL := tools/hooks/failing_paths.tcl
 ROUTE_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
 FINISH_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
 
+# eco on the routed database: hold repair pads only the ends that miss the margin, not those that meet it narrowly
+export ECO_HOLD_ARGS := -hold_missed_only
+ECO_HOOKS := tools/hooks/failing_paths.tcl tools/tools.mk
+
 $(BUILD)/synth/rrc.v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(BUILD)/synth/log.txt"
 	@rm -rf $(BUILD)/synth/stages $(BUILD)/synth/hints
