@@ -12,13 +12,14 @@ RTL_FILES := rtl/rrc_pkg.sv $(filter-out rtl/rrc_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 SDC_FUNC := constraints/func.sdc
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SETTINGS_OVERRIDE)
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 SDC_SHIFT := constraints/shift.sdc
 SDC_DEPS := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/views.tcl
 
@@ -32,7 +33,7 @@ KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fakeram.*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views targets signoff model bench equiv picture fourstate scan-shift \
+.PHONY: all synth floorplan place cts route eco finish gds views targets signoff model bench equiv picture fourstate scan-shift \
   idle-power check-floorplan early ci clean FORCE
 
 all: place
@@ -90,13 +91,35 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/rrc.odb $(SDC_DEPS) $(ROUTE_SCRIPTS) $(R
 $(BUILD)/route/rrc.odb: $(BUILD)/route/inputs.sha
 	$(call layout,route,IN_DIR=$(BUILD)/cts SHIFT_SDC_FILES=$(SDC_SHIFT))
 
+# residual violations of the routed database, with figures before and after at each corner in a session of its own
+eco: $(BUILD)/eco/rrc.odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/rrc.odb $(SDC_DEPS) $(ECO_SCRIPTS) $(ECO_HOOKS) FORCE
+	$(stamp)
+
+define eco_figures
+	@for corner in slow fast; do \
+	  ECO_STEP=figures ECO_WHEN=$(1) CORNER=$$corner IN_DIR=$(2) OUT_DIR=$(BUILD)/eco SDC_FILES="$(SDC_FUNC)" \
+	    SHIFT_SDC_FILES=$(SDC_SHIFT) $(PNR) flow/eco.tcl > $(BUILD)/eco/log_$(1)_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/eco/log_$(1)_$$corner.txt; exit 1; }; \
+	done
+endef
+
+$(BUILD)/eco/rrc.odb: $(BUILD)/eco/inputs.sha
+	@rm -f $(BUILD)/eco/*.rpt
+	$(call eco_figures,before,$(BUILD)/route)
+	$(call layout,eco,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT))
+	$(call eco_figures,after,$(BUILD)/eco)
+	@grep '^eco:' $(BUILD)/eco/log.txt
+	@cat $(BUILD)/eco/figures.rpt
+
 finish: $(BUILD)/final/rrc.odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/rrc.odb $(SDC_DEPS) $(FINISH_SCRIPTS) $(FINISH_HOOKS) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/rrc.odb $(SDC_DEPS) $(FINISH_SCRIPTS) $(FINISH_HOOKS) FORCE
 	$(stamp)
 
 $(BUILD)/final/rrc.odb: $(BUILD)/final/inputs.sha
-	$(call layout,final,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT),finish)
+	$(call layout,final,IN_DIR=$(BUILD)/eco SHIFT_SDC_FILES=$(SDC_SHIFT),finish)
 
 gds: $(BUILD)/final/rrc.gds
 

@@ -1,6 +1,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# a trial build can change settings from a file of its own, named in SETTINGS_OVERRIDE
+if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+  source $::env(SETTINGS_OVERRIDE)
+}
+
 proc read_libraries {{corners slow}} {
   global tech_lef cell_lefs platform_dir macro_masters corner_liberty_files
   read_lef $tech_lef

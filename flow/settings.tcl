@@ -105,3 +105,8 @@ foreach vt {L SL} {
   }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# eco on the routed database
+# new wires are timed on estimates until the next extraction, so the repair keeps 5 ps in hand
+set eco_setup_margin 5
+set eco_hold_margin 5
