@@ -69,8 +69,10 @@ foreach corner $timing_corners {
   }
 }
 if {[tcl::mathop::+ {*}[dict values $failing]] == 0} {
+  # the copies take the time of the copy, or make would find them older than their inputs
   foreach name {rrc.odb rrc.def rrc.v rrc.spef} {
     file copy -force $in/$name $out/$name
+    file mtime $out/$name [clock seconds]
   }
   puts "eco: no setup, hold, slew, capacitance or fanout violation at [join $timing_corners { or }], database passed through unchanged"
   exit 0
