@@ -34,7 +34,7 @@ GDS_ALLOW_EMPTY := fakeram.*
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish gds views targets signoff model bench equiv picture fourstate scan-shift \
-  idle-power check-floorplan early ci clean FORCE
+  idle-power check-floorplan early ci clean eco-change eco-signoff FORCE
 
 all: place
 
@@ -163,7 +163,7 @@ targets: $(BUILD)/final/rrc.odb
 SIGNOFF_JOBS ?= 4
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)-eco
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -171,6 +171,39 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) idle-power || status=1; \
+	exit $$status
+
+# a change asked for as an ECO: eco/NAME/*.patch applied to a copy of the checkout, eco/NAME/eco.tcl run there on
+# the frozen routed database, and the copy's own eco stage, finish, gds and views after it
+ECOS := $(notdir $(patsubst %/,%,$(wildcard eco/*/)))
+ECO_COPY = $(BUILD)-eco/$(ECO)
+ECO_MAKE = $(MAKE) -C $(ECO_COPY) BUILD=build/rrc THREADS=$(THREADS) -o build/rrc/route/rrc.odb
+
+eco-change: $(BUILD)/final/rrc.odb
+	@test -n "$(ECO)" && test -f eco/$(ECO)/eco.tcl || (echo "eco-change: give ECO=NAME, with eco/NAME/eco.tcl"; exit 1)
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/build/rrc/frozen $(ECO_COPY)/build/rrc/route $(ECO_COPY)/build/rrc/place
+	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_COPY)
+	@for patch in $(sort $(wildcard eco/$(ECO)/*.patch)); do \
+	  echo "patch $$patch"; patch -p1 -d $(ECO_COPY) < $$patch || exit 1; \
+	done
+	cp $(addprefix $(BUILD)/final/,rrc.odb rrc.def rrc.v rrc.spef) $(ECO_COPY)/build/rrc/frozen/
+	cp $(BUILD)/place/scan_chains.rpt $(ECO_COPY)/build/rrc/place/
+	$(MAKE) -C $(ECO_COPY) BUILD=build/rrc THREADS=$(THREADS) synth
+	@echo "eco $(ECO): $(ECO_COPY)/build/rrc/route/log.txt"
+	@cd $(ECO_COPY) && SDC_FILES="$(SDC_FUNC)" SHIFT_SDC_FILES=$(SDC_SHIFT) NETLIST=build/rrc/synth/rrc.v \
+	  IN_DIR=build/rrc/frozen OUT_DIR=build/rrc/route $(PNR) eco/$(ECO)/eco.tcl > build/rrc/route/log.txt 2>&1 \
+	  || (tail -30 build/rrc/route/log.txt; exit 1)
+	$(ECO_MAKE) gds views
+
+# sign-off of the change against its frozen start, and the project's own checks, in the copy
+eco-signoff: eco-change
+	status=0; \
+	(cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)) || status=1; \
+	$(ECO_MAKE) targets || status=1; \
+	$(ECO_MAKE) scan-shift || status=1; \
+	$(ECO_MAKE) fourstate || status=1; \
+	$(ECO_MAKE) idle-power || status=1; \
 	exit $$status
 
 equiv: $(BUILD)/eqcheck/passed
@@ -198,4 +231,4 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)-eco
