@@ -98,3 +98,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 67,762 synthesized
      - 14,333 cells, die 37,507
      - 004
+   * - e1
+     - d340246, hold margin 0 by override
+     - ECO stage and finish, sign-off of slack and electrical only
+     - +25.6 (sign-off, SS)
+     - 0
+     - -10.3 (FF) before the ECO stage, +2.1 (sign-off, FF) after
+     - 0
+     - 0 router violations
+     - 8 hold buffers added by the ECO stage
+     - 20,472 standard-cell area with macros
+     - 007
