@@ -100,6 +100,19 @@ settings), the stage found nothing to repair and passed the database
 through. Its files were identical to the routed ones, and so were the final
 DEF and timing report.
 
+Requested ECOs
+==============
+
+The procedure for a requested ECO was tried once with a throwaway ECO that
+was not kept: one patch that adds a file, and a script that puts one buffer
+on an hclk net of the frozen f2 database. ``make eco-change`` took 3.2 minutes
+to GDS and views, and ``signoff run signoff/rrc_eco.toml --only frozen,goals``
+in the copy passed ``frozen`` (6 of 6 items) with one cell added and two nets
+routed again. The goals of the locked limits had no figures under
+``--only``. The same run with ``except = ["FILLER_*"]`` failed, because an
+exception that matches no change is refused, and one with a script that
+changed nothing failed because its start equalled the final layout.
+
 Not checked
 ===========
 
@@ -107,4 +120,5 @@ Setup, slew, capacitance and fanout repair did not run, because nothing in
 e1 failed them. The stage times the slow and fast corners only, while
 sign-off also times TT (hold +11.8 ps in e1). Sign-off ran only the slack
 and electrical checks on e1. Routing, antennas, DRC, LVS, the frozen
-database and the rest were not run on it.
+database and the rest were not run on it, and ``make eco-signoff`` was not run
+whole.
