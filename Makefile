@@ -110,7 +110,7 @@ $(BUILD)/eco/rrc.odb: $(BUILD)/eco/inputs.sha
 	$(call eco_figures,before,$(BUILD)/route)
 	$(call layout,eco,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT))
 	$(call eco_figures,after,$(BUILD)/eco)
-	@grep '^eco:' $(BUILD)/eco/log.txt
+	@grep -h "^eco:" $(BUILD)/eco/log.txt $(BUILD)/eco/log_after_*.txt
 	@cat $(BUILD)/eco/figures.rpt
 
 finish: $(BUILD)/final/rrc.odb

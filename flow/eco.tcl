@@ -37,6 +37,10 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "figures"} {
     lappend row [sta::endpoint_violation_count $delay]
   }
   lappend row [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+  set remaining [expr {[lindex $row 4] + [lindex $row 7] + [tcl::mathop::+ {*}[lrange $row 8 end]]}]
+  if {$when eq "after" && $remaining > 0} {
+    puts "eco: $remaining violations remain at $corner"
+  }
   set file [open $out/${when}_$corner.rpt w]
   puts $file [format "%-6s %-6s %9s %9s %6s %9s %9s %6s %6s %6s %6s" {*}$row]
   close $file
@@ -186,7 +190,12 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $changes
 
+# the router writes the congestion report only when a gcell edge is over capacity
+file delete $out/congestion.rpt
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+if {[file exists $out/congestion.rpt]} {
+  error "eco: the incremental global route overflows, see $out/congestion.rpt"
+}
 
 filler_placement $fill_cells
 global_connect
