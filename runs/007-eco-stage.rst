@@ -43,12 +43,12 @@ violation was found.
 .. code-block:: text
 
    eco: violations before repair: setup_failing 0 hold_failing 2 max_slew 0 max_capacitance 0 max_fanout 0
-   [INFO RSZ-0046] Found 6 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 8 hold buffers.
    eco: 8 cells added, 0 removed, 0 resized, 0 moved, 14 nets routed again
 
-Without ``-hold_missed_only`` (set in ``tools/tools.mk``), the same repair
-also padded every end that met hold narrowly. It added 1,393 buffers at a
+Six ends were below the margin, the two that failed and four that met hold
+by less than 5 ps. Without the router's option for this (``ECO_HOLD_ARGS`` in
+``tools/tools.mk``), the same repair also padded every end that met hold
+narrowly. It added 1,393 buffers at a
 0 ps margin and 1,575 at 5 ps, and routed 2,017 and 3,634 nets again.
 
 .. list-table::
