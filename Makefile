@@ -171,6 +171,7 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) idle-power || status=1; \
+	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco || status=1; done; \
 	exit $$status
 
 # a change asked for as an ECO: eco/NAME/*.patch applied to a copy of the checkout, eco/NAME/eco.tcl run there on
