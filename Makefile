@@ -12,13 +12,14 @@ RTL_FILES := rtl/rrc_pkg.sv $(filter-out rtl/rrc_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 SDC_FUNC := constraints/func.sdc
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SETTINGS_OVERRIDE)
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 SDC_SHIFT := constraints/shift.sdc
 SDC_DEPS := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 VIEW_SCRIPTS := $(FLOW_COMMON) flow/views.tcl
 
@@ -32,8 +33,8 @@ KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY := fakeram.*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views targets signoff model bench equiv picture fourstate scan-shift \
-  idle-power check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views targets signoff model bench equiv picture fourstate scan-shift \
+  idle-power check-floorplan early ci clean eco-change eco-signoff FORCE
 
 all: place
 
@@ -90,13 +91,35 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/rrc.odb $(SDC_DEPS) $(ROUTE_SCRIPTS) $(R
 $(BUILD)/route/rrc.odb: $(BUILD)/route/inputs.sha
 	$(call layout,route,IN_DIR=$(BUILD)/cts SHIFT_SDC_FILES=$(SDC_SHIFT))
 
+# residual violations of the routed database, with figures before and after at each corner in a session of its own
+eco: $(BUILD)/eco/rrc.odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/rrc.odb $(SDC_DEPS) $(ECO_SCRIPTS) $(ECO_HOOKS) FORCE
+	$(stamp)
+
+define eco_figures
+	@for corner in slow fast; do \
+	  ECO_STEP=figures ECO_WHEN=$(1) CORNER=$$corner IN_DIR=$(2) OUT_DIR=$(BUILD)/eco SDC_FILES="$(SDC_FUNC)" \
+	    SHIFT_SDC_FILES=$(SDC_SHIFT) $(PNR) flow/eco.tcl > $(BUILD)/eco/log_$(1)_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/eco/log_$(1)_$$corner.txt; exit 1; }; \
+	done
+endef
+
+$(BUILD)/eco/rrc.odb: $(BUILD)/eco/inputs.sha
+	@rm -f $(BUILD)/eco/*.rpt
+	$(call eco_figures,before,$(BUILD)/route)
+	$(call layout,eco,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT))
+	$(call eco_figures,after,$(BUILD)/eco)
+	@grep -h "^eco:" $(BUILD)/eco/log.txt $(BUILD)/eco/log_after_*.txt
+	@cat $(BUILD)/eco/figures.rpt
+
 finish: $(BUILD)/final/rrc.odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/rrc.odb $(SDC_DEPS) $(FINISH_SCRIPTS) $(FINISH_HOOKS) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/rrc.odb $(SDC_DEPS) $(FINISH_SCRIPTS) $(FINISH_HOOKS) FORCE
 	$(stamp)
 
 $(BUILD)/final/rrc.odb: $(BUILD)/final/inputs.sha
-	$(call layout,final,IN_DIR=$(BUILD)/route SHIFT_SDC_FILES=$(SDC_SHIFT),finish)
+	$(call layout,final,IN_DIR=$(BUILD)/eco SHIFT_SDC_FILES=$(SDC_SHIFT),finish)
 
 gds: $(BUILD)/final/rrc.gds
 
@@ -193,7 +216,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)-eco
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -205,6 +228,40 @@ signoff:
 	$(MAKE) fourstate-netlist || status=1; \
 	$(MAKE) gatesim || status=1; \
 	$(MAKE) idle-power || status=1; \
+	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco || status=1; done; \
+	exit $$status
+
+# a change asked for as an ECO: eco/NAME/*.patch applied to a copy of the checkout, eco/NAME/eco.tcl run there on
+# the frozen routed database, and the copy's own eco stage, finish, gds and views after it
+ECOS := $(notdir $(patsubst %/,%,$(wildcard eco/*/)))
+ECO_COPY = $(BUILD)-eco/$(ECO)
+ECO_MAKE = $(MAKE) -C $(ECO_COPY) BUILD=build/rrc THREADS=$(THREADS) -o build/rrc/route/rrc.odb
+
+eco-change: $(BUILD)/final/rrc.odb
+	@test -n "$(ECO)" && test -f eco/$(ECO)/eco.tcl || (echo "eco-change: give ECO=NAME, with eco/NAME/eco.tcl"; exit 1)
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/build/rrc/frozen $(ECO_COPY)/build/rrc/route $(ECO_COPY)/build/rrc/place
+	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_COPY)
+	@for patch in $(sort $(wildcard eco/$(ECO)/*.patch)); do \
+	  echo "patch $$patch"; patch -p1 -d $(ECO_COPY) < $$patch || exit 1; \
+	done
+	cp $(addprefix $(BUILD)/final/,rrc.odb rrc.def rrc.v rrc.spef) $(ECO_COPY)/build/rrc/frozen/
+	cp $(BUILD)/place/scan_chains.rpt $(ECO_COPY)/build/rrc/place/
+	$(MAKE) -C $(ECO_COPY) BUILD=build/rrc THREADS=$(THREADS) synth
+	@echo "eco $(ECO): $(ECO_COPY)/build/rrc/route/log.txt"
+	@cd $(ECO_COPY) && SDC_FILES="$(SDC_FUNC)" SHIFT_SDC_FILES=$(SDC_SHIFT) NETLIST=build/rrc/synth/rrc.v \
+	  IN_DIR=build/rrc/frozen OUT_DIR=build/rrc/route $(PNR) eco/$(ECO)/eco.tcl > build/rrc/route/log.txt 2>&1 \
+	  || (tail -30 build/rrc/route/log.txt; exit 1)
+	$(ECO_MAKE) gds views
+
+# sign-off of the change against its frozen start, and the project's own checks, in the copy
+eco-signoff: eco-change
+	status=0; \
+	(cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)) || status=1; \
+	$(ECO_MAKE) targets || status=1; \
+	$(ECO_MAKE) scan-shift || status=1; \
+	$(ECO_MAKE) fourstate || status=1; \
+	$(ECO_MAKE) idle-power || status=1; \
 	exit $$status
 
 equiv: $(BUILD)/eqcheck/passed
@@ -232,4 +289,4 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)-eco
