@@ -762,6 +762,7 @@ ECO
 ===
 
 Changes made to the routed block as an ECO after this hand-off, with their
-own sign-off configuration and figures, are described in the ECO page of these
-documents. ``make views`` and ``make views-check`` read the final stage's
+own sign-off configuration and figures, are described in ECOs (the ECO page
+of these documents), together with the ECO stage that every build passes
+through and the spare groups that a metal-only change can use. ``make views`` and ``make views-check`` read the final stage's
 database, so they serve a block changed by an ECO alike.
