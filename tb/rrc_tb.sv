@@ -454,6 +454,7 @@ module rrc_tb;
     `include "rrc_tb_runs_traffic.svh"
     `include "rrc_tb_runs_control.svh"
     `include "rrc_tb_runs_pipeline.svh"
+    `include "rrc_tb_runs_tracker.svh"
   endclass
 
   initial begin

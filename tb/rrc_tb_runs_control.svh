@@ -466,6 +466,8 @@
     expect_count("expired write's group", C_UNCHECKED, 1);
     expect_others_zero("expired write's group", '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_WRITES_EXPIRED,
                                                    C_READS, C_UNCHECKED});
+    chain_in_last_entries();
+    expired_entries();
   endtask
 
   static task set_ready(input logic value);

@@ -297,6 +297,7 @@
     first = port_events.size();
     for (int d = -6; d <= 6; d++) race_same_cycle(d, known[0], known[1]);
     for (int d = -4; d <= 10; d++) race_queued_way(d, known[2], known[3]);
+    for (int d = -4; d <= 10; d++) race_queued_way_zero(d, known[2], known[3]);
     for (int d = -4; d <= 10; d++) race_removed_insert(d, known[3], known[4]);
     read_counters();
     expect_count("pipeline races", C_DUPLICATE_TAGS, 0);

@@ -580,6 +580,7 @@
     expect_others_zero("aged returns", '{C_M2S_FLITS, C_S2M_FLITS, C_READS, C_UNCHECKED, C_READS_EXPIRED});
     check_events("aged returns");
     check_log("errors");
+    return_against_sweep();
   endtask
 
   // races run
@@ -847,4 +848,5 @@
     end
 
     run_pipeline_races();
+    evicted_groups();
   endtask
