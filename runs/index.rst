@@ -98,3 +98,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 67,762 synthesized
      - 14,333 cells, die 37,507
      - 004
+   * - m3
+     - a61dbee and the pending list after it
+     - sign-off of bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 005
