@@ -142,3 +142,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 8 hold buffers added by the ECO stage
      - 20,472 standard-cell area with macros
      - 007
+   * - m3
+     - a61dbee and the pending list after it
+     - sign-off of bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 005
