@@ -127,8 +127,22 @@ of 20 in control logic, and failed only because the mutants' row was still in
 
    fail pending/all: nothing fails under the pending row rrc:mutants:all: remove the row
 
-The row was removed, and run m3 (``--only bench,coverage,mutants``) repeats
-the check with it gone.
+The row was removed. Run m3 (``--only bench,coverage,mutants`` at commit
+8b97895) passes all three checks:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 44 s
+   PASS  mutants      2 of 2 items passed, 1542 s
+   all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control  75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+   lines    99.402 % (at least 90), 1663 of 1673 covered
+   branches 98.124 % (at least 90), 680 of 693 covered
+
+The ten bench runs took 6.0 s of simulation together in Verilator, the
+longest (races) 161,287 cycles. Gate-level runs of the new checks were not
+done.
 
 The four-state simulator still reports unknown AHB outputs at the first
 ``hresetn`` check in every run, as listed in the README, and the two-state
