@@ -224,7 +224,7 @@ delay on the input path, not by a shorter tree at the capture flops alone,
 which would break the balance above.
 
 The enable of a capture lane gate comes from the pins through an OR of the
-lane's slot bits, so the same PHY hold window bounds the gate's insertion
+lane's slot bits and the forwarded reset, so the same PHY hold window bounds the gate's insertion
 delay ``L``. With the gate's enable hold of up to 20 ps and an enable path
 of delay ``d``, 150 + 0.95 ``d`` >= 1.05 ``L`` + 20 + 8, so ``L`` must be at
 most 116 ps + 0.9 ``d``.

@@ -231,8 +231,12 @@ was found. Run 009 measures the result.
        flops have no reset. It would be an equivalent mutant and a new timed
        path from the forwarded resets.
      - low
-     - The term is left out, and the specification says why.
-     - equivalence
+     - The term was left out at first. The four-state gate-level workload
+       run of r1 then kept the capture flops unknown after power-up, because
+       an unknown flop keeps its own gate's enable unknown. The term is back,
+       as the rule that a reset opens every gate asks, and the flops take
+       known pins in reset.
+     - ``make gatesim`` (four-state), equivalence
    * - C5
      - ``scan_en`` is constant in both modes, so a change of it while the
        clocks run is never timed at the gates.

@@ -69,8 +69,9 @@ forwarded clock. The valid and the framing byte are clocked on every edge.
 The slot bits of each lane (34 bits, 26 in lane 3) are behind a lane gate
 that is open while the lane's slot bits at the pins or in the flops are not
 all zero, so the flops always hold the pins of the previous edge and a zero
-slot leaves them unclocked. The capture flops have no reset, so the lane
-gates need no reset term. The beat is then compared against the three idle beat forms:
+slot leaves them unclocked. The forwarded reset opens the lane gates like
+every other gate, so the capture flops take the pins in reset and start from
+a known value. The beat is then compared against the three idle beat forms:
 all zero (code 1), zero with the idle flit's CRC low byte in framing byte 2
 (code 2), and zero with its high byte in framing byte 3 (code 3). A non-idle
 beat has code 0. The class needs no beat position, so framing stays in the
@@ -281,8 +282,8 @@ Resets
 
 Every functional flop has a synchronous reset from its own domain's reset
 input, which keeps it scan-replaceable. Every clock-gate enable includes the
-reset, so gated flops see it. The capture lane gates are the exception,
-because the capture flops have no reset. The synchronizers of the other domains' resets
+reset, so gated flops see it. The capture flops have no reset, but their
+lane gates open in reset as well. The synchronizers of the other domains' resets
 are listed under Crossings in the clocking page.
 
 RTL freeze

@@ -2,9 +2,7 @@ module rrc_capture
   import rrc_pkg::*;
 (
   input  logic clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic test_enable,
   input  logic valid,
   input  logic [33:0] lane0,
@@ -37,7 +35,9 @@ module rrc_capture
   // the slot bits of each lane are gated. a gate opens while the pins or the
   // flops hold a nonzero value, so a shut gate holds zero where zero arrives and
   // the flops always equal the pins of the edge before. an idle stream of zero
-  // slots leaves them unclocked. the flops have no reset, so no reset term.
+  // slots leaves them unclocked. the reset opens the gate like every other, so
+  // that the flops take known pins in reset and never hold an unknown value
+  // that keeps their own enable unknown.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     localparam int LOW = 34 * lane;
     localparam int HIGH = lane == 3 ? 127 : 34 * lane + 33;
@@ -46,7 +46,7 @@ module rrc_capture
     logic lane_clk;
     logic [HIGH-LOW:0] pin_slot;
 
-    assign lane_enable = (|lanes[HIGH:LOW]) | (|pin_slot);
+    assign lane_enable = !rst_n | (|lanes[HIGH:LOW]) | (|pin_slot);
 
     rrc_clock_gate u_lane_gate (
       .clk(clk),
