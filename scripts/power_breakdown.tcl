@@ -147,7 +147,7 @@ proc spread {direction seeds} {
     dict set mask $name [expr {$old | $bits}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {$direction eq "down" && [$iterm isInputSignal]} {
         foreach other [$net getITerms] {
           if {[$other isOutputSignal] && [is_logic [$other getInst]]} {
@@ -175,7 +175,7 @@ foreach inst [$block getInsts] {
   set bits [expr {[dict exists $clock_of $name] ? [dict get $clock_bits [dict get $clock_of $name]] : 0}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal] && ![is_clock_pin $iterm]} {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal] && [is_logic [$other getInst]]} {
@@ -195,7 +195,7 @@ foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {$port in $clock_ports} continue
   set net [$bterm getNet]
-  if {$net eq ""} continue
+  if {$net eq "" || $net eq "NULL"} continue
   set clock [dict get $port_clock $port]
   set bits [expr {$clock eq "" ? 0 : [dict get $clock_bits $clock]}]
   foreach other [$net getITerms] {
