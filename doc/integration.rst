@@ -6,16 +6,22 @@ rrc: integration notes
 273.240 um, with signal pins on M4 and M5 at its edges and its supplies on the
 M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 ``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
-(``func``) and scan shift (``shift``). The design is not signed off: the open
-items are listed under What was not checked.
+(``func``) and scan shift (``shift``). The whole sign-off of the release
+run ended SIGNOFF PASS, with 28 checks passed and six with nothing to judge.
+What it and the project's own checks left out, and the one check that failed,
+are listed under What was not checked.
 
-Figures name the run that made them. Run f2 is the routed block of commit
-3e84bb7 and so4 the whole sign-off run on it (both in the table of runs). Run
-v1 is ``make views``, ``make views-check``, ``make exceptions``,
-``make targets`` and ``make idle-power`` on a build of commit 0d3f32f, whose
-flow inputs differ from f2's only in the make include, and which reproduces
-f2's figures (setup +43.7 ps in the flow's own report, idle 3.03 of 16.50 mW).
-The release run will refresh the f2, so4 and v1 figures.
+Figures name the run that made them. Run r1 is the release run, ``make
+signoff`` from a clean clone of commit 3bc884d with an empty build folder. It
+builds the block to GDS and writes the views, runs the whole sign-off, and then
+runs ``make targets``, ``make views-check``, ``make exceptions``, ``make
+scan-shift`` and the four-state reset checks on the final database. It was
+stopped during the gate-level bench runs (``make gatesim``), before ``make
+idle-power``. The idle-power figures therefore come from ``make idle-power``
+on a byte-identical copy of r1's final database at the same commit. Run f2
+(commit 3e84bb7) is the block before the clock gating for idle power, and v1
+the readback of its views. Both are quoted only for comparison and for checks
+seen to fail on a bad input.
 
 Views
 =====
@@ -83,7 +89,7 @@ Pins
 ====
 
 Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
-(v1, from ``rrc.lef``). Each clock sits in the middle of its bus.
+(r1, from ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +153,31 @@ M8.
 
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
-a test chip of the block alone with a ring of 10.8 um (v1), the router reached
-all 467 pins with an empty check report with the block at (10.8,
-10.8) um, and found no access point on any pin with the block at (11.016,
-11.340) um.
+a test chip of the block alone with a ring of 10.8 um, the router reached all
+467 pins with an empty check report with the block at (10.8, 10.8) um (r1,
+``make views-check``). With the block at (11.016, 11.340) um it found no
+access point on any pin (v1).
 
 Clocks
 ======
 
+Each unit of the block has a clock gate at the root of its branch. The
+clock-tree stage places every unit gate at the median of its sinks and fixes
+it before the tree is built, so the root tree reaches only the unit gates and
+the flops that run on every edge. Of the 17,761 flops, 17,608 (99.1%) are
+behind a clock gate (r1, ``make targets``). Each lane of the two capture paths
+has a gate of its own, whose enable comes from the pins through an OR of the
+lane's slot bits. The PHY's hold window therefore bounds the insertion delay
+of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
+delay of the enable path. At SS the clock pins of the lane gates are reached
+at 68.3 to 83.0 ps on ``fclk_m2s`` and 74.5 to 89.8 ps on ``fclk_s2m``,
+earliest early to latest late arrival (r1, ``make targets``). The tree, its
+budgets and the bound are described in Clocks, resets and constraints
+(section Clock trees).
+
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
-parasitics and the block's derates, and with no driver at the clock pin (v1,
+parasitics and the block's derates, and with no driver at the clock pin (r1,
 ``make views-check``). The mean is taken over each register's midpoint between
 early and late arrival, and it is the reference from which the AHB and event
 budgets count. The chip balances its launching and capturing registers to it.
@@ -174,37 +194,41 @@ budgets count. The chip balances its launching and capturing registers to it.
    * - ``core_clk``
      - 1,000 / 10,000
      - 15,105
-     - 205.7, 172.5, 242.5
-     - 158.8, 134.8, 184.1
-     - 134.4, 114.1, 156.1
+     - 232.5, 192.7, 270.6
+     - 179.3, 152.9, 207.9
+     - 151.6, 129.0, 176.8
    * - ``fclk_m2s``
      - 1,000 / 10,000
      - 1,273
-     - 97.0, 86.2, 108.3
-     - 75.6, 67.2, 84.6
-     - 64.2, 56.9, 72.2
+     - 99.7, 88.3, 112.6
+     - 77.7, 68.6, 87.2
+     - 66.4, 57.4, 75.5
    * - ``fclk_s2m``
      - 1,000 / 10,000
      - 1,273
-     - 107.1, 94.9, 119.4
-     - 83.5, 73.1, 93.2
-     - 70.8, 61.2, 79.1
+     - 107.5, 96.9, 119.3
+     - 83.5, 75.4, 92.9
+     - 70.7, 62.9, 78.7
    * - ``hclk``
      - 4,000 / 10,000
      - 110
-     - 110.5, 96.6, 120.6
-     - 85.9, 77.0, 93.8
-     - 72.6, 66.2, 79.2
+     - 107.2, 86.5, 119.5
+     - 82.8, 70.8, 92.4
+     - 69.6, 62.2, 77.9
 
-The project's own target check (``make targets``, f2 and v1) times the clocks
-with the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
-included. Its figures are therefore later than those above: at SS the latest
-register midpoint is 237.4 ps for ``core_clk``, 124.8 ps for ``fclk_m2s``,
-137.9 ps for ``fclk_s2m`` and 124.7 ps for ``hclk``. The driver adds about
-7 ps on ``core_clk`` and 25 to 28 ps on the forwarded clocks, whose pins
-carry 6.8 fF against 3.3 fF.
+With the unit gates at the median of their sinks the ``core_clk`` tree is
+longer than before the gating change. Its mean at SS was 205.7 ps in v1.
 
-.. list-table:: Skew (f2, v1, SS)
+The project's own target check (``make targets``, r1) times the clocks with
+the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
+included. At SS its latest register midpoint is 261.0 ps for ``core_clk``,
+126.1 ps for ``fclk_m2s``, 131.7 ps for ``fclk_s2m`` and 125.2 ps for
+``hclk``. The driver moves the mean register midpoint at SS by 11.6 ps on
+``core_clk``, 16.2 ps on ``hclk`` and 23.5 and 21.6 ps on ``fclk_m2s`` and
+``fclk_s2m``, whose pins carry 6.2 and 5.7 fF against 2.8 fF on ``core_clk``
+and 4.0 fF on ``hclk`` (``rrc_slow.lib``).
+
+.. list-table:: Skew (r1, ``make targets``, SS)
    :header-rows: 1
 
    * - Figure
@@ -212,13 +236,13 @@ carry 6.8 fF against 3.3 fF.
      - Measured
    * - ``core_clk`` skew over 15,105 registers
      - 80 ps
-     - 36.2 ps
+     - 38.6 ps
    * - capture skew within a lane, worst lane
      - 40 ps
-     - 3.9 ps (M2S lane 0)
+     - 2.5 ps (S2M lane 3)
    * - capture skew across a direction
      - 80 ps
-     - 4.0 ps (M2S), 3.4 ps (S2M)
+     - 5.9 ps (M2S), 2.6 ps (S2M)
    * - Gray pointer bit skew, worst pointer
      - 500 ps
      - 61.0 ps (``u_fifo_m2s.u_sync_read_pointer``)
@@ -315,14 +339,13 @@ layout but the SRAMs) and both netlists, and times the netlist view with the
 SPEF and ``rrc_func.sdc`` views against the routed database with the block's
 own constraints, worst setup and hold of each clock.
 
-In v1 the model and the routed database agree within 0.40 ps on every figure
+In r1 the model and the routed database agree within 0.46 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
-event stream at FF (254.68 against 254.28 ps). The budget slack below takes
-the port delays
-from their own reference (the clock pin for the forwarded buses, the mean
-arrival above for the others).
+event stream at SS (507.56 against 507.10 ps). The budget slack below takes
+the port delays from their own reference (the clock pin for the forwarded
+buses, the mean arrival above for the others).
 
-.. list-table:: Worst budget slack by port group, Liberty models (v1, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (r1, ps)
    :header-rows: 1
 
    * - Ports
@@ -332,66 +355,66 @@ arrival above for the others).
      - FF
    * - M2S bus and reset
      - input setup
-     - 372.4
-     - 427.0
-     - 454.5
+     - 337.1
+     - 400.4
+     - 433.3
    * - M2S bus and reset
      - input hold
-     - 105.7
-     - 108.7
-     - 107.8
+     - 101.4
+     - 105.4
+     - 106.9
    * - S2M bus and reset
      - input setup
-     - 369.0
-     - 425.8
-     - 455.2
+     - 334.7
+     - 398.6
+     - 432.5
    * - S2M bus and reset
      - input hold
-     - 103.5
-     - 104.0
-     - 103.6
+     - 97.4
+     - 101.4
+     - 99.9
    * - AHB-Lite inputs
      - input setup
-     - 1,432.7
-     - 1,648.0
-     - 1,769.1
+     - 1,476.1
+     - 1,683.4
+     - 1,795.2
    * - AHB-Lite inputs
      - input hold
-     - 50.4
-     - 32.9
-     - 20.8
+     - 41.8
+     - 28.2
+     - 17.6
    * - AHB-Lite outputs
      - output setup
-     - 2,011.1
-     - 2,061.3
-     - 2,090.0
+     - 1,995.9
+     - 2,049.5
+     - 2,080.4
    * - AHB-Lite outputs
      - output hold
-     - 76.8
-     - 50.9
-     - 35.2
+     - 78.7
+     - 52.5
+     - 36.5
    * - ``evt_ready``, ``core_rst_n``
      - input setup
-     - 200.1
-     - 289.3
-     - 334.2
+     - 191.7
+     - 281.4
+     - 329.3
    * - ``evt_ready``, ``core_rst_n``
      - input hold
-     - 74.4
-     - 52.8
-     - 36.2
+     - 64.0
+     - 46.9
+     - 33.7
    * - ``evt_valid``, ``evt_data``
      - output setup
-     - 338.6
-     - 409.6
-     - 449.7
+     - 294.9
+     - 381.3
+     - 431.5
    * - ``evt_valid``, ``evt_data``
      - output hold
-     - 75.9
-     - 49.5
-     - 33.1
+     - 79.8
+     - 51.6
+     - 34.8
 
-.. list-table:: Clock to output from the clock pin, late and early (v1, ps)
+.. list-table:: Clock to output from the clock pin, late and early (r1, ps)
    :header-rows: 1
 
    * - Ports
@@ -399,26 +422,27 @@ arrival above for the others).
      - TT
      - FF
    * - ``hreadyout``, ``hrdata``, ``hresp``
-     - 269.4, 195.4
-     - 194.6, 144.8
-     - 152.6, 115.8
+     - 281.3, 193.8
+     - 203.3, 143.3
+     - 159.2, 114.1
    * - ``evt_valid``, ``evt_data``
-     - 437.1, 289.5
-     - 319.3, 216.3
-     - 254.7, 175.5
+     - 507.6, 320.3
+     - 368.0, 239.0
+     - 290.1, 194.4
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (for example ``core_clk`` setup +43.67 ps
-and hold +32.04 ps, v1). At TT and FF the worst setup of every clock differs
-by the same amount (+5.05 ps at TT, -5.30 ps at FF), and hold not at all.
-``rrc_func.sdc`` carries the budgets' reference registers as resolved at SS,
-and at the other corners the constraints pick the register nearest that
+hold of every clock exactly at SS (for example ``core_clk`` setup +40.31 ps
+and hold +33.32 ps, r1). At TT the worst setup of every clock is 2.5 ps
+higher from the views than on the routed database, and at FF 0.4 ps lower.
+Hold is equal at both corners but for ``hclk`` (+0.13 ps at TT, -0.40 ps at
+FF). ``rrc_func.sdc`` carries the budgets' reference registers as resolved at
+SS, and at the other corners the constraints pick the register nearest that
 corner's mean. With ``rrc_func.sdc`` read on the routed database as well, the
-TT figures are equal. A chip that times the block flat at TT or FF with this
-SDC therefore sees the mean-referenced port budgets about 5 ps off, and the
-check allows 10 ps there against 3 ps at SS.
+TT figures were equal (v1). A chip that times the block flat at TT or FF with
+this SDC therefore sees the mean-referenced port budgets up to 2.5 ps off
+(r1), and the check allows 10 ps there against 3 ps at SS.
 
-The check was seen to fail on a bad input: with the late rising table of
+The check was seen to fail on a bad input in v1: with the late rising table of
 ``evt_valid`` in a copy of ``rrc_slow.lib`` raised by 50 ps, it read 489.58
 against 436.76 ps and ended with ``views-check: FAILED, 1 problems``. A change
 of the first table entry alone (zero load) moved the arc at 5 fF by 2.3 ps and
@@ -451,7 +475,7 @@ Scan
 Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge
 of their clock while ``scan_en`` is high, with the four resets held high. The
 chains invert in places, because the kit's scan flops have an inverted output
-only. Chain lengths are those of the routed netlist (v1, the placement stage's
+only. Chain lengths are those of the routed netlist (r1, the placement stage's
 chain report).
 
 .. list-table::
@@ -477,9 +501,9 @@ chain report).
      - 1,365
 
 The 17,761 flops of the 16 chains shifted all-zero, all-one and a
-pseudo-random pattern in the scan shift simulation of the final netlist (f2,
-``make scan-shift``). In ``func`` ``scan_en`` must be low, and ``scan_in`` and
-``scan_out`` carry nothing.
+pseudo-random pattern in the scan shift simulation of the final netlist (r1,
+``make scan-shift``, 16 of 16 chains, 4,250 cycles at 100 MHz). In ``func``
+``scan_en`` must be low, and ``scan_in`` and ``scan_out`` carry nothing.
 
 Resets
 ======
@@ -526,10 +550,9 @@ Power
 =====
 
 Power is reported at TT with the typical parasitics, from gate-level activity
-of the final netlist over 2 us of each bench run's steady state (f2 and v1,
-``make idle-power``; the two runs gave the same figures). Full load is the
-sustained workload run (both directions at full rate), idle is idle flits
-only with AHB quiet.
+of the final netlist over 2 us of each bench run's steady state (r1, ``make
+idle-power``). Full load is the sustained workload run (both directions at
+full rate), idle is idle flits only with AHB quiet.
 
 .. list-table::
    :header-rows: 1
@@ -538,54 +561,55 @@ only with AHB quiet.
      - Full load (mW)
      - Idle (mW)
    * - sequential cells
-     - 4.34
-     - 0.82
+     - 4.400
+     - 0.465
    * - combinational cells
-     - 5.99
-     - 0.71
+     - 5.920
+     - 0.523
    * - clock network
-     - 6.21
-     - 1.50
+     - 5.980
+     - 0.793
    * - standard cells
-     - 16.50
-     - 3.03
+     - 16.300
+     - 1.780
    * - SRAMs (Liberty, typical view, an estimate)
-     - 19.40
-     - 1.16
+     - 19.400
+     - 1.160
    * - standard-cell leakage, included above
-     - 0.24
-     - 0.27
+     - 0.240
+     - 0.268
    * - SRAM leakage (Liberty), included above
-     - 1.16
-     - 1.16
+     - 1.160
+     - 1.160
 
-Idle standard-cell power is 18.4% of full load, against the requirements'
-15%, which is an open item. Of the 17,761 flops, 17,352 (97.7%) are behind
-clock gates (f2, v1, ``make targets``). Sign-off's own power check on the
-workload run gives 45.13 mW in all at TT (so4), with the requirements' 1.5 mW
-per SRAM added to the SRAM views. Its method and window differ from the
-table's, so its total is not the sum of the table.
+Idle standard-cell power is 10.9% of full load, within the requirements' 15%.
+Before the clock gating for idle power it was 18.4% (3.03 of 16.50 mW, f2),
+with 1.50 mW in the clock network. Sign-off's own power check on the workload
+run gives 44.75 mW in all at TT (r1), with the requirements' 1.5 mW per SRAM
+added to the SRAM views. Its method and window differ from the table's, so its
+total is not the sum of the table.
 
 IR drop
 =======
 
-Sign-off's static IR drop, with 1.5 mW per SRAM and the supplies fed at the 13
-M7 pins of each rail, is 0.78% on VDD and 0.80% on VSS (so4). The drops of the
-block and the chip's grid add, and the requirements' limit is 2% per rail, so
-1.22% on VDD and 1.20% on VSS are left for the chip's grid down to the block's
-M7 pins. The figure rests on the SRAM estimate and is static only.
+Sign-off's static IR drop at the workload's power, with 1.5 mW per SRAM and
+the supplies fed at the 13 M7 pins of each rail, is 0.52% on VDD and 0.50% on
+VSS (r1). The drops of the block and the chip's grid add, and the
+requirements' limit is 2% per rail, so 1.48% on VDD and 1.50% on VSS are left
+for the chip's grid down to the block's M7 pins. The figure rests on the SRAM
+estimate and is static only.
 
 Timing exceptions
 =================
 
 Every exception of both modes is below, with its reason as written above it in
 the constraints. The endpoints were counted on the routed database by ``make
-exceptions`` (v1): for a path exception, the endpoints of the paths that it
+exceptions`` (r1): for a path exception, the endpoints of the paths that it
 covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
 endpoints in ``func`` and 710 in ``shift``, 1,462 in all, which equals the
-count of sign-off's exceptions check (so4).
+count of sign-off's exceptions check (r1).
 
 .. list-table::
    :header-rows: 1
@@ -600,20 +624,20 @@ count of sign-off's exceptions check (so4).
    * - ``set_case_analysis 0``
      - ``scan_en``
      -
-     - 19,699
+     - 19,711
      -
      - the block only shifts with ``scan_en`` high
    * - ``set_case_analysis 1``
      - ``scan_en``
      -
      -
-     - 19,699
+     - 19,711
      - the mode times only the shift through the chains
    * - ``set_case_analysis 1``
      - ``core_rst_n``, ``m2s_rst_n``, ``s2m_rst_n``, ``hresetn``
      -
      -
-     - 89
+     - 77
      - the resets must be high while the chains shift
    * - max delay 400, hold false
      - clock ``fclk_m2s``
@@ -742,21 +766,48 @@ groups, multicycle paths or disabled arcs.
 What was not checked
 ====================
 
+- Sign-off ran with its ordinary bars (``--record``), not with its release
+  option.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (so4).
-- Sign-off's DRC deck ran on 79 of its 392 windows and left 45,268 markers in
-  14 rules that stock blocks also break (so4). The rest of the block was not
-  checked by the deck.
+  cells' pins and extracted no devices (r1).
+- Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
+  violation. It left 46,478 markers in 13 rules that stock blocks also break,
+  which it does not judge (r1). The rest of the block was not checked by the
+  deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge.
+  judge (r1).
+- Sign-off's comparison of the final netlist with the RTL proves the next
+  state of 17,313 of the 17,764 registers. The other 451 rest on 64 random
+  runs of 20,000 cycles, which found no difference (r1). Equivalence and this
+  comparison hold ``scan_en`` at 0 and leave ``scan_out`` out.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
   chip-level design has read the views. Capture cycles of a scan test are
   timed in neither mode.
-- Two items stay open: the all-module mutant draw of sign-off caught 24 of 30
-  (bar 85%, so4), and idle power is 18.4% of full load (bar 15%, f2 and v1).
+- ``hreadyout`` is high in reset only from the first rising edge of ``hclk``
+  with ``hresetn`` low. Before that edge it is unknown after power-up, and it
+  stays low for up to one ``hclk`` cycle when ``hresetn`` falls in a wait
+  state, although AHB-Lite asks for it high during all of reset. ``hclk``
+  must therefore run while ``hresetn`` is low.
+- In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
+  hold data without a reset, so it has no defined value in functional
+  operation, and it is not checked there.
+- In r1 all nine four-state bench runs of the final netlist that ended
+  (``make gatesim``) failed with the event port unknown, first at 714.6 ns in
+  the workload and idle runs. Six two-state runs passed. The run was stopped
+  before the four-state run of ``test=cases`` and the two-state runs of
+  ``test=races``, ``test=resets``, ``test=backpressure`` and ``test=cases``
+  had ended. Sign-off's gate-level check, which starts the netlist from random
+  and all-one states, passed. The cause of the four-state failures was not
+  traced.
+- Idle power and the mutant draws, the two items open before the release,
+  now pass. Idle standard-cell power is 10.9% of full load (bar 15%).
+  Sign-off's mutants check catches 29 of the 30 mutants of the all-module
+  draw (bar 85%) and 15 of the 20 of the control draw (bar 70%), and proved
+  one more of each draw equivalent (r1). The six survivors are listed in its
+  report.
 
 ECO
 ===
@@ -764,5 +815,8 @@ ECO
 Changes made to the routed block as an ECO after this hand-off, with their
 own sign-off configuration and figures, are described in ECOs (the ECO page
 of these documents), together with the ECO stage that every build passes
-through and the spare groups that a metal-only change can use. ``make views`` and ``make views-check`` read the final stage's
-database, so they serve a block changed by an ECO alike.
+through and the spare groups that a metal-only change can use. The block
+carries 70 spare groups of eight cells, and all 560 cells are fixed, tied and
+in place in the final database (r1, ``make targets``). ``make views`` and
+``make views-check`` read the final stage's database, so they serve a block
+changed by an ECO alike.
