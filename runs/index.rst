@@ -153,3 +153,25 @@ area reported by the stage. Records of the runs are beside this file.
      - 
      - 
      - 005
+   * - r1
+     - 3bc884d
+     - release run, whole sign-off PASS; four-state gate-level runs fail
+     - +46.5 (sign-off, SS)
+     - 0
+     - +13.8 (FF), +33.7 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 67,940 synthesized, 95,013 after routing
+     - 14,497 cells, die 37,507
+     - 011
+   * - r2
+     - d182ae0
+     - release run, whole sign-off PASS, every project script passes
+     - +38.8 (sign-off, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 68,633 synthesized, 95,211 after routing
+     - 14,463 cells, die 37,507
+     - 011

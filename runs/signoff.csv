@@ -6,16 +6,16 @@ rrc,bench_idle_start_ns,703
 rrc,bench_workload_end_ns,11223
 rrc,bench_workload_start_ns,703
 rrc,bench_workload_window_cycles,10519
-rrc,cell_area_um2,14333.1
+rrc,cell_area_um2,14463.4
 rrc,core_area_um2,36625.1
 rrc,die_area_um2,37507.1
 rrc,excepted_endpoints,1462
 rrc,exceptions,35
-rrc,hold_slack_ns,0.013177
+rrc,hold_slack_ns,0.014538
 rrc,max_delays_ns,1.4
 rrc,period_ns,1
-rrc,power_mw,45.1333
-rrc,setup_slack_ns,0.048423
-rrc,synth_cells,67762
-rrc,timed_endpoints,76622
-rrc,wire_length_um,643072
+rrc,power_mw,44.893
+rrc,setup_slack_ns,0.03879
+rrc,synth_cells,68624
+rrc,timed_endpoints,76644
+rrc,wire_length_um,679026
