@@ -7,9 +7,10 @@ rrc: integration notes
 M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 ``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
 (``func``) and scan shift (``shift``). The whole sign-off of the release
-run ended SIGNOFF PASS, with 28 checks passed and six with nothing to judge.
-What it and the project's own checks left out, and the one check that failed,
-are listed under What was not checked.
+runs r1 and r2 ended SIGNOFF PASS, with 28 checks passed and six with
+nothing to judge. What they and the project's own checks left out, and the
+check that failed in r1 and passes in r2, are listed under What was not
+checked.
 
 Figures name the run that made them. Run r1 is the release run, ``make
 signoff`` from a clean clone of commit 3bc884d with an empty build folder. It
@@ -794,16 +795,19 @@ What was not checked
 - In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
   hold data without a reset, so it has no defined value in functional
   operation, and it is not checked there.
-- In r1 all nine four-state bench runs of the final netlist that ended
-  (``make gatesim``) failed with the event port unknown, first at 714.6 ns in
-  the workload and idle runs. Six two-state runs passed. The run was stopped
-  before the four-state run of ``test=cases`` and the two-state runs of
-  ``test=races``, ``test=resets``, ``test=backpressure`` and ``test=cases``
-  had ended. Sign-off's gate-level check, which starts the netlist from random
-  and all-one states, passed. The cause of the four-state failures was not
-  traced.
+- In r1 every four-state bench run of the final netlist that ended
+  (``make gatesim``) failed with the event port unknown. The capture lane
+  gates had no reset term, so in a four-state simulation the capture flops
+  kept their own enables unknown from power-up. Commit d182ae0 gives the lane
+  gates the forwarded reset as an enable term, and in r2 all 20 gate-level
+  runs pass, four-state and two-state. The other figures of these notes come
+  from r1. r2 differs from it only by that term, which moved synthesis: its
+  sign-off reads setup +38.8 ps and hold +14.5 ps at FF (r1: +46.5 and
+  +13.8 ps), idle power 11.1%, and core_clk insertion 277.9 ps at SS. The
+  README gives r2's figures.
 - Idle power and the mutant draws, the two items open before the release,
-  now pass. Idle standard-cell power is 10.9% of full load (bar 15%).
+  now pass. Idle standard-cell power is 10.9% of full load in r1 and 11.1%
+  in r2 (bar 15%).
   Sign-off's mutants check catches 29 of the 30 mutants of the all-module
   draw (bar 85%) and 15 of the 20 of the control draw (bar 70%), and proved
   one more of each draw equivalent (r1). The six survivors are listed in its
