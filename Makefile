@@ -199,6 +199,31 @@ exceptions: $(BUILD)/final/rrc.odb
 	  END { for (mode in count) printf "exceptions: %s, %d constraints, %d path endpoints\n", mode, count[mode], endpoints[mode] }' \
 	  $(BUILD)/exceptions/func.tsv $(BUILD)/exceptions/shift.tsv
 
+# setup and hold of the paths from one port to another, and of every path to the second, in each
+# mode at the slow and fast corners. The arc must be timed in the functional mode.
+ARC_FROM ?=
+ARC_TO ?=
+
+.PHONY: port-arcs
+port-arcs: $(BUILD)/final/rrc.odb
+	@test -n "$(ARC_FROM)" && test -n "$(ARC_TO)" || (echo "port-arcs: give ARC_FROM=PORT ARC_TO=PORT"; exit 1)
+	@mkdir -p $(BUILD)/port_arcs
+	@rm -f $(BUILD)/port_arcs/*.tsv
+	@for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$$mode.sdc FROM=$(ARC_FROM) TO=$(ARC_TO) IN_DIR=$(BUILD)/final \
+	    OUT_FILE=$(BUILD)/port_arcs/$${mode}_$$corner.tsv $(PNR) scripts/port_arcs.tcl \
+	    > $(BUILD)/port_arcs/log_$${mode}_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/port_arcs/log_$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	@cat $(BUILD)/port_arcs/*.tsv > $(BUILD)/port_arcs/arcs.tsv
+	@awk -F'\t' 'BEGIN { failed = 0 } \
+	  { printf "port-arcs: %-5s %-4s %-5s %-8s -> %-10s %s\n", $$1, $$2, $$3, $$4, $$5, $$6 " " $$7 } \
+	  $$6 != "none" && $$6 < 0 { failed = 1 } \
+	  $$1 == "func" && $$4 != "*" && $$6 == "none" { print "port-arcs: " $$4 " to " $$5 " is not timed in func"; failed = 1 } \
+	  $$4 == "*" && $$6 == "none" { print "port-arcs: nothing timed to " $$5 " in " $$1; failed = 1 } \
+	  END { if (NR != 16) { print "port-arcs: " NR " rows, expected 16"; failed = 1 } \
+	    print (failed ? "port-arcs: FAILED" : "port-arcs: passed"); exit failed }' $(BUILD)/port_arcs/arcs.tsv
+
 # targets that sign-off does not measure, on the routed database and its parasitics
 targets: $(BUILD)/final/rrc.odb
 	@mkdir -p $(BUILD)/targets
@@ -208,7 +233,7 @@ targets: $(BUILD)/final/rrc.odb
 	    > $(BUILD)/targets/log_$$corner.txt 2>&1 || { tail -20 $(BUILD)/targets/log_$$corner.txt; exit 1; }; \
 	done
 	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv \
-	  --spares $(BUILD)/place/spares.rpt
+	  --spares $(BUILD)/place/spares.rpt --taken $(wildcard $(BUILD)/route/changes.rpt)
 
 # the whole block from a clean build, then sign-off and the project's own targets
 SIGNOFF_JOBS ?= 4
@@ -220,14 +245,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) targets || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) exceptions || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) fourstate-netlist || status=1; \
-	$(MAKE) gatesim || status=1; \
-	$(MAKE) idle-power || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco || status=1; done; \
 	exit $$status
 
@@ -246,22 +264,34 @@ eco-change: $(BUILD)/final/rrc.odb
 	  echo "patch $$patch"; patch -p1 -d $(ECO_COPY) < $$patch || exit 1; \
 	done
 	cp $(addprefix $(BUILD)/final/,rrc.odb rrc.def rrc.v rrc.spef) $(ECO_COPY)/build/rrc/frozen/
-	cp $(BUILD)/place/scan_chains.rpt $(ECO_COPY)/build/rrc/place/
+	cp $(BUILD)/place/scan_chains.rpt $(BUILD)/place/spares.rpt $(ECO_COPY)/build/rrc/place/
 	$(MAKE) -C $(ECO_COPY) BUILD=build/rrc THREADS=$(THREADS) synth
 	@echo "eco $(ECO): $(ECO_COPY)/build/rrc/route/log.txt"
 	@cd $(ECO_COPY) && SDC_FILES="$(SDC_FUNC)" SHIFT_SDC_FILES=$(SDC_SHIFT) NETLIST=build/rrc/synth/rrc.v \
 	  IN_DIR=build/rrc/frozen OUT_DIR=build/rrc/route $(PNR) eco/$(ECO)/eco.tcl > build/rrc/route/log.txt 2>&1 \
 	  || (tail -30 build/rrc/route/log.txt; exit 1)
+	@grep "^eco:" $(ECO_COPY)/build/rrc/route/log.txt
+	@# a script that leaves only a def gets its database and parasitics in a session of their own
+	@cd $(ECO_COPY) && if [ ! -f build/rrc/route/rrc.odb ]; then \
+	  echo "eco $(ECO): database from the def, $(ECO_COPY)/build/rrc/route/log_load.txt"; \
+	  SDC_FILES="$(SDC_FUNC)" SHIFT_SDC_FILES=$(SDC_SHIFT) IN_DIR=build/rrc/route OUT_DIR=build/rrc/route \
+	  $(PNR) flow/load_def.tcl > build/rrc/route/log_load.txt 2>&1 \
+	  || (tail -30 build/rrc/route/log_load.txt; exit 1); fi
 	$(ECO_MAKE) gds views
 
-# sign-off of the change against its frozen start, and the project's own checks, in the copy
+# sign-off of the change against its frozen start, and the project's own checks on the copy's build.
+# With nothing pending the sign-off applies the release bars, except in a recording run, which
+# brings the copy's figures back to runs/signoff.csv. eco/NAME/port_arcs names ports whose arc the change adds.
+PROJECT_CHECKS := targets views-check exceptions scan-shift fourstate fourstate-netlist gatesim idle-power
+
 eco-signoff: eco-change
 	status=0; \
-	(cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)) || status=1; \
-	$(ECO_MAKE) targets || status=1; \
-	$(ECO_MAKE) scan-shift || status=1; \
-	$(ECO_MAKE) fourstate || status=1; \
-	$(ECO_MAKE) idle-power || status=1; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) release= ;; \
+	  *) release=$$(grep -qv '^[[:space:]]*\(#\|$$\)' $(ECO_COPY)/signoff/pending 2>/dev/null || echo --release) ;; esac; \
+	(cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$release) || status=1; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) cp $(ECO_COPY)/runs/signoff.csv runs/signoff.csv;; esac; \
+	for check in $(PROJECT_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
+	if [ -f eco/$(ECO)/port_arcs ]; then $(ECO_MAKE) port-arcs $$(cat eco/$(ECO)/port_arcs) || status=1; fi; \
 	exit $$status
 
 equiv: $(BUILD)/eqcheck/passed

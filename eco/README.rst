@@ -31,8 +31,11 @@ is not built yet, and then works in a copy of the checkout under
    equivalence after a functional change.
 #. ``eco/NAME/eco.tcl`` runs on the frozen database, which the copy holds in
    ``build/rrc/frozen`` (``rrc.odb``, ``rrc.def``, ``rrc.v``, ``rrc.spef``).
+#. A script that leaves only ``rrc.def`` gets its database, netlist and
+   parasitics from ``flow/load_def.tcl``, in a session of its own.
 #. The copy's own ``eco`` stage repairs what the change left failing, then
-   ``finish``, ``gds`` and ``views`` run as in the main flow.
+   ``finish``, ``gds`` and ``views`` run as in the main flow. With nothing
+   failing, the ``eco`` stage passes the database through unchanged.
 
 The script is run from the copy's root with these variables set:
 
@@ -64,6 +67,35 @@ of the changed registers are copied from the new netlist into the database
 (register names match between the two, gate and net names do not), and the
 gates left without loads are removed.
 
+Metal-only changes
+==================
+
+A change made of spare cells alone keeps every cell, filler and tap where it
+is, so its script never removes or places fill. The detailed router can move
+neighbouring wires and clock trunks when it repairs spacing around new
+wiring, so the script holds every other net. In a session started from the
+frozen ``rrc.def``, it rewires the spare cells, turns the wiring of every
+unchanged net into special wiring, which the routers route around and never
+change, and routes the changed nets. Their entries in that session's def
+then replace theirs in a copy of the frozen def, so every other line of the
+def stays as released. The spare cells that a change takes are
+named in ``build/rrc/route/changes.rpt`` (``spare NAME``), with the rerouted
+nets, and ``make targets`` accepts exactly those off their tie.
+
+ECOs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Change
+     - Release
+   * - ``hreadyout_reset``
+     - ``hreadyout`` high from the fall of ``hresetn``, on one spare NAND2
+       (metal only)
+     - 1.1
+
 Sign-off
 ========
 
@@ -80,5 +112,9 @@ a moved cell and is listed too. Sign-off refuses a start that equals the final
 layout, so an ECO that changes nothing fails ``frozen``. The figures ``eco_cells_changed``
 and ``eco_nets_rerouted`` are recorded with every run.
 
-``make signoff`` runs ``eco-signoff`` for every folder under ``eco/``. A miss
-is listed in ``signoff/pending`` under the key ``rrc_eco:CHECK``.
+``make signoff`` runs ``eco-signoff`` for every folder under ``eco/``. With
+no row in ``signoff/pending``, that sign-off applies the release bars
+(``--release``). The project's own checks follow it on the copy's build,
+``make port-arcs`` too where ``eco/NAME/port_arcs`` names the ports of an arc
+that the change adds. A miss is listed in ``signoff/pending`` under the key
+``rrc_eco:CHECK``.

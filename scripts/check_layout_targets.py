@@ -187,7 +187,19 @@ def check_cells(checker, figures):
     print(f"FIGURE utilization_pct {utilization:.1f}")
 
 
-def check_spares(checker, figures, path):
+def spares_taken(paths):
+    taken = set()
+    for path in paths:
+        for line in open(path).read().split("\n"):
+            fields = line.split()
+            if fields and fields[0] == "spare":
+                if len(fields) != 2:
+                    raise ValueError(f"{path}: unreadable line: {line}")
+                taken.add(fields[1])
+    return taken
+
+
+def check_spares(checker, figures, path, taken):
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
@@ -211,15 +223,19 @@ def check_spares(checker, figures, path):
         final_master, final_x, final_y, status, changed = final[name]
         if final_master != master or abs(final_x - x) > 0.001 or abs(final_y - y) > 0.001:
             faults.append(f"{name} is {final_master} at ({final_x}, {final_y}), placed as {master} at ({x}, {y})")
-        if status not in ("LOCKED", "FIRM"):
+        if status not in ("LOCKED", "FIRM", "FIXED"):
             faults.append(f"{name} is {status}")
-        if changed:
+        if changed and name not in taken:
             faults.append(f"{name} has {changed} pins off its tie")
+        if name in taken and not changed:
+            faults.append(f"{name} is listed as taken by an eco and is still tied")
+    for name in sorted(taken - set(placed)):
+        faults.append(f"{name} is listed as taken by an eco and is no spare")
     extra = sorted(set(final) - set(placed))
     if extra:
         faults.append(f"{len(extra)} spare cells that placement did not make, first {extra[0]}")
     ok = bool(placed) and not faults
-    detail = f"{len(placed)} placed, {len(final)} in the final database" + (f", {'; '.join(faults[:4])}" if faults else "")
+    detail = f"{len(placed)} placed, {len(final)} in the final database, {len(taken)} taken by an eco" + (f", {'; '.join(faults[:4])}" if faults else "")
     if ok:
         checker.passed += 1
         print(f"PASS spare cells fixed, tied and in place: {detail}")
@@ -232,6 +248,8 @@ def main():
     parser.add_argument("--slow", required=True, help="figures at the slow corner")
     parser.add_argument("--fast", required=True, help="figures at the fast corner")
     parser.add_argument("--spares", required=True, help="spare cells as the placement stage made them")
+    parser.add_argument("--taken", nargs="*", default=[], help="change reports of ecos, whose 'spare NAME' lines "
+                        "name the spare cells that they wired in")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -247,7 +265,12 @@ def main():
     check_gray(checker, slow, "slow")
     check_gray(checker, fast, "fast")
     check_cells(checker, slow)
-    check_spares(checker, slow, arguments.spares)
+    try:
+        taken = spares_taken(arguments.taken)
+    except (OSError, ValueError) as error:
+        checker.broken("spare cells", str(error))
+        taken = set()
+    check_spares(checker, slow, arguments.spares, taken)
 
     if checker.pending:
         print("rows for signoff/pending:")

@@ -1,0 +1,1 @@
+ARC_FROM=hresetn ARC_TO=hreadyout
