@@ -256,3 +256,156 @@ was found. Run 009 measures the result.
      - The capture, reset and clock-tree sections were updated, with the
        lane gate's hold bound of 116 ps + 0.9 d.
      - ``make targets`` (lane gates at 65 to 85 ps at SS)
+
+HREADYOUT in reset
+==================
+
+Release 1.0 drove ``hreadyout`` high in reset only from the first rising edge
+of ``hclk`` with ``hresetn`` low. Release 1.1 makes the port
+``hreadyout_q | !hresetn`` as a metal-only change: a spare NAND2 takes the
+ready register's QN and the buffered ``hresetn`` and drives the output
+buffer, while the slave's accept term keeps the register. The change was
+reviewed from the requirements, the interface page and the proposed change
+alone before its patches and script were written. No fault in the function
+was found. The findings are about the timing of the new arc, the documents
+and timing model that must describe it, and the checks that cover it. The
+ECO's record (run 012) measures the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A low pulse on ``hreadyout`` at the release or the assertion of
+       ``hresetn``. The register is 1 after any edge in reset, so QN holds
+       the NAND output high while ``hresetn`` rises. At the assertion the
+       output rises once.
+     - none
+     - None needed.
+     - ``hresetn`` and ``resets`` runs, four-state and two-state, RTL and
+       netlist
+   * - H2
+     - A low pulse on ``hresetn`` that no ``hclk`` edge samples resets
+       nothing, but now raises ``hreadyout`` for its length, which a running
+       master takes as the end of a wait state.
+     - medium
+     - The interface page requires ``hresetn`` from a flop of the chip's
+       reset synchronizer, free of glitches, asserted with the master's
+       reset or synchronously to ``hclk``.
+     - none (a rule of use)
+   * - H3
+     - ``hresetn`` falls during a core register wait state. The port rises
+       between edges while ``hresp`` and ``hrdata`` still hold their old
+       values.
+     - medium
+     - The interface page states when ``hresp`` and ``hrdata`` take the
+       reset, and the same rule of use as H2 applies.
+     - ``hresetn`` run (wait-state case), ``resets`` run
+   * - H4
+     - ``hresetn`` falls in the first cycle of an ERROR response. The bus
+       sees ``hresp`` high beside a high ``hreadyout`` until the first edge
+       in reset, as 1.0 also broke the two-cycle response in reset.
+     - low
+     - The interface page names the case. The bench's transfer check skips
+       the two-cycle ERROR rule for a transfer that a reset cut.
+     - ``hresetn`` run (first and second ERROR cycle)
+   * - H5
+     - Scan shift and capture. ``hresetn`` is held high by case analysis,
+       so the port follows the register, and no chain is touched.
+     - none
+     - None needed.
+     - ``make scan-shift`` (16 of 16 chains on the ECO netlist)
+   * - H6
+     - Hold on the new arc, with minimum input and output delays of 0.
+     - low
+     - None needed, the arc is two buffers and a NAND2.
+     - ``make port-arcs`` (hold at SS and FF in both modes)
+   * - H7
+     - Setup on the new arc, which the AHB budgets leave 0.4 ns. A spare far
+       from the input and output buffers would give long wires on it.
+     - high
+     - The script takes the spare nearest the register and the pin, about
+       12 um from the output buffer. The arc's setup slack is measured in
+       both modes at SS.
+     - ``make port-arcs``, sign-off timing
+   * - H8
+     - A false path or an ideal network on ``hresetn`` would leave the arc
+       untimed, with nothing reported.
+     - high
+     - ``hresetn`` keeps its AHB input delay, with no exception. The
+       project's arc check fails when the functional mode has no path from
+       ``hresetn`` to ``hreadyout``, as it does on release 1.0.
+     - ``make port-arcs``
+   * - H9
+     - An equivalence set-up that holds ``hresetn`` high would not see the
+       change.
+     - medium
+     - Sign-off's equivalence holds only ``scan_en``, and compares the ECO
+       netlist with the patched RTL synthesized again. The negative case
+       (release 1.0's netlist against the patched RTL) was not run.
+     - sign-off equivalence and RTL checks
+   * - H10
+     - In four-state simulation the port hides the register's X while
+       ``hresetn`` is low, and a check at the time step of the assertion
+       sees the gate's delay.
+     - medium
+     - The bench checks the port before any ``hclk`` edge at power-up and
+       50 ps after each change of ``hresetn`` or ``hreadyout``, and the
+       four-state reset bench checks every output from its defining point.
+       The kit's NAND2 model is a continuous assignment, so a 0 on one input
+       gives a known 1.
+     - ``make fourstate``, ``make fourstate-netlist``, ``make gatesim``
+   * - H11
+     - The spare's inputs float if the script stops between disconnection
+       and connection, the other spares of the group lose their tie, or a
+       stub of the old tie wiring stays on the NAND2's pins.
+     - medium
+     - One script session disconnects and connects, the tie net is routed
+       again whole, and the other cells of the group stay on it. The spare
+       check lists the spare that an ECO took and fails on any other spare
+       off its tie.
+     - ``make targets``, sign-off structure, antenna and DRC
+   * - H12
+     - The interface page stated that every output is driven from a flop,
+       and that ``hreadyout`` is defined from the first edge.
+     - high
+     - The page states the path from ``hresetn`` and the rules of H2 to H4.
+     - none (a document)
+   * - H13
+     - The hand-off timing model of 1.0 has no arc from ``hresetn`` to
+       ``hreadyout``, so chip timing would miss the path through the
+       ``hready`` multiplexer back into every slave.
+     - high
+     - The views of 1.1 are written from the ECO's database. Their Liberty
+       models carry a combinational, negative-unate arc from ``hresetn``,
+       and the integration notes give its delay and the rules of use.
+     - ``make views-check`` on the ECO's views
+   * - H14
+     - AHB-Lite asks the slave to hold HREADYOUT high during reset without
+       naming the instant. With a reset shared by the whole bus, 1.0 was
+       safe in function.
+     - none
+     - None needed.
+     - none
+   * - H15
+     - The proposal said that the accept term keeps the register so that no
+       transfer is accepted in reset. In reset the register is 1, and
+       transfers are refused because the synchronous reset of the phase,
+       SCRATCH and the bridge request comes first. The register is still the
+       right term, since the port is asynchronous to ``hclk``.
+     - low
+     - The reasoning was corrected. The bench ends each reset with a
+       SCRATCH and a LOG_SELECT write at the last edge with ``hresetn`` low,
+       which must not take effect.
+     - ``hresetn`` run
+   * - H16
+     - The crossings check might take ``hresetn`` to a port as a reset used
+       as data, and a port budget check might miss the new arc.
+     - medium
+     - Both were run on the ECO's database before its release run.
+     - sign-off crossings and timing

@@ -99,9 +99,12 @@ All signals are active high except the resets.
      - 
      - scan chains, ``scan_out`` is 0 in the RTL
 
-Every output is driven from a flip-flop. ``evt_valid``, ``evt_data``,
-``hreadyout``, ``hrdata`` and ``hresp`` have defined values from the edge
-given under Outputs in reset on, while their reset is low and after it.
+Every output but ``hreadyout`` is driven from a flip-flop. ``hreadyout`` is
+the AHB slave's ready register ORed with the inverse of ``hresetn``, so it
+also follows ``hresetn`` through a combinational path. ``evt_valid``,
+``evt_data``, ``hreadyout``, ``hrdata`` and ``hresp`` have defined values
+from the point given under Outputs in reset on, while their reset is low and
+after it.
 
 Flits on the forwarded buses
 ============================
@@ -651,10 +654,12 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
      - The same for S2M. Reads and writes whose responses were missed expire
        by the timeouts.
    * - ``hresetn``
-     - The AHB slave, SCRATCH and the request side of the register bridge are
-       reset. A core register access that was in progress may or may not take
-       effect. An access in the first ``hclk`` cycle after the release is
-       accepted. Core registers and counters keep their values.
+     - ``hreadyout`` is high from the fall of ``hresetn``. The AHB slave,
+       SCRATCH and the request side of the register bridge are reset at the
+       first rising edge of ``hclk`` that samples ``hresetn`` low. A core
+       register access that was in progress may or may not take effect. An
+       access in the first ``hclk`` cycle after the release is accepted.
+       Core registers and counters keep their values.
 
 A beat that reaches the pins in the three forwarded-clock cycles after
 ``core_rst_n`` rises may be dropped. With framing by CRC this costs at most the
@@ -664,8 +669,8 @@ Outputs in reset
 ----------------
 
 Every reset is sampled at rising edges of its own clock, and every output
-but ``scan_out`` comes from a flop behind its unit's clock gate, whose enable
-includes the reset. An output takes its reset value at the edge below, counted
+but ``scan_out`` and ``hreadyout`` comes from a flop behind its unit's clock
+gate, whose enable includes the reset. An output takes its reset value at the edge below, counted
 from the first rising edge that samples the reset low, and holds it until the
 first rising edge of its clock that samples the reset high. Before that edge
 it keeps its last value, which is unknown after power-up. ``core_rst_n`` is
@@ -682,7 +687,7 @@ edge.
    * - ``hreadyout``
      - ``hresetn``
      - 1
-     - first rising edge of ``hclk`` with ``hresetn`` low
+     - the fall of ``hresetn``, with no clock edge
    * - ``hresp``
      - ``hresetn``
      - 0
@@ -711,18 +716,24 @@ while only ``hresetn`` or a forwarded reset is low, and the AHB outputs keep
 working while only ``core_rst_n`` or a forwarded reset is low.
 
 AHB-Lite allows ``hresetn`` to be asserted asynchronously and asks the slave
-to hold ``hreadyout`` high during reset. This block meets that only from the
-first rising edge of ``hclk`` with ``hresetn`` low. Before that edge
-``hreadyout`` is unknown after power-up, and stays low when ``hresetn`` falls
-in a wait state, for up to one ``hclk`` cycle. ``hclk`` must therefore run
-while ``hresetn`` is low, and the bus must not rely on ``hreadyout`` before
-that edge.
+to hold ``hreadyout`` high during reset. ``hreadyout`` is high from the fall
+of ``hresetn`` itself, within the path delay from ``hresetn`` to
+``hreadyout``. The rest of the slave takes the reset at the first rising edge
+of ``hclk`` with ``hresetn`` low, so until that edge ``hresp`` and ``hrdata``
+keep their last values, and ``hresp`` can be high beside a high
+``hreadyout``. ``hclk`` must run while ``hresetn`` is low, for the 16 cycles
+given under Resets, because ``hreadyout`` follows the ready register again
+from the release, and the register is 1 only after an edge in reset.
 
-Scan
-====
+A low pulse on ``hresetn`` that no rising edge of ``hclk`` samples resets
+nothing but raises ``hreadyout`` for its length, which a master that keeps
+running would take as the end of a wait state. ``hresetn`` must therefore come
+from a flop of the chip's reset synchronizer, free of glitches, and must also
+reset the bus master and the interconnect, or be asserted synchronously to
+``hclk``. The timing of the path from ``hresetn`` to ``hreadyout`` is given in
+the integration notes.
 
-With ``scan_en`` high, sixteen chains shift from ``scan_in[i]`` to
-``scan_out[i]`` on the rising edges of their clocks, and the resets must be
-high. Chains 0 and 1 are clocked by ``fclk_m2s``, 2 and 3 by ``fclk_s2m``, 4
-by ``hclk`` and 5 to 15 by ``core_clk``. The chains are inverting in places,
-and their lengths are listed with the netlist.
+Release 1.0 held ``hreadyout`` high only from the first rising edge of
+``hclk`` with ``hresetn`` low. Release 1.1 adds the path from ``hresetn`` as a
+metal-only change, whose RTL and testbench changes are the patches in
+``eco/hreadyout_reset``.
