@@ -36,3 +36,10 @@ The Liberty views, the netlist, the SPEF and the GDS are rebuilt by every
 ECO and must be taken again. Timing at the block's ports can move by the
 delay of the cells that the ECO adds, so the top is timed again with the new
 views.
+
+A metal-only ECO keeps the base layers as well: every cell, filler and tap
+stays in place, and only the wiring of the nets that the change needs is
+routed again, with every other net's wiring held as released. The first such
+ECO, ``hreadyout_reset`` (release 1.1), wires one spare NAND2 in and adds a
+combinational arc from ``hresetn`` to ``hreadyout``, so the Liberty views of
+1.1 carry a timing arc that those of 1.0 do not.
