@@ -20,6 +20,8 @@ COMPARED = [
     ("input_hold_slack", "input hold slack"),
     ("output_setup_clock_to_output", "clock to output, late"),
     ("output_hold_clock_to_output", "clock to output, early"),
+    ("through_setup_slack", "input to output setup"),
+    ("through_hold_slack", "input to output hold"),
 ]
 
 failures = []
@@ -53,7 +55,7 @@ def value(figures, group, check):
 def budget_slack(group, check, slack, insertion):
     # a budget from the mean arrival moves the clock edge of the port by the mean insertion delay
     clock = MEAN_REFERENCED.get(group)
-    if clock is None:
+    if clock is None or check.startswith("through"):
         return slack
     mean = insertion[clock]
     sign = {"input_setup_slack": -1, "input_hold_slack": 1, "output_setup_slack": 1, "output_hold_slack": -1}[check]

@@ -128,6 +128,18 @@ proc worst {delay args} {
   return [list [get_property $path slack] [get_property $path arrival]]
 }
 
+# the same, leaving out paths that start or end at a port: a path from an input port straight
+# to an output port has a budget of its own, so it counts neither as an input nor as an output
+proc worst_registered {delay skip args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 10000 -endpoint_path_count 4 -sort_by_slack {*}$args]
+  foreach path $paths {
+    set pin [get_property $path [expr {$skip eq "start" ? "startpoint" : "endpoint"}]]
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    return [list [get_property $path slack] [get_property $path arrival]]
+  }
+  return {}
+}
+
 # a chip of the block alone, with a ring of 10.8 um, routed from its edge to every block pin. The block
 # goes down by place_macro, which puts its pins on the chip's tracks: at an origin off the 48 nm grid
 # the router finds no access point on any pin.
@@ -187,7 +199,7 @@ foreach {group clock inputs outputs} $port_groups {
     set ports [get_ports $inputs]
     figure $group ports [llength $ports]
     foreach {delay check} {max input_setup min input_hold} {
-      set found [worst $delay -from $ports -to $clock_object]
+      set found [worst_registered $delay end -from $ports -to $clock_object]
       if {[llength $found]} {
         figure $group ${check}_slack [format %.2f [lindex $found 0]]
       }
@@ -197,10 +209,18 @@ foreach {group clock inputs outputs} $port_groups {
     set ports [get_ports $outputs]
     figure $group output_ports [llength $ports]
     foreach {delay check} {max output_setup min output_hold} {
-      set found [worst $delay -from $clock_object -to $ports]
+      set found [worst_registered $delay start -from $clock_object -to $ports]
       if {[llength $found]} {
         figure $group ${check}_slack [format %.2f [lindex $found 0]]
         figure $group ${check}_clock_to_output [format %.2f [lindex $found 1]]
+      }
+    }
+  }
+  if {[llength $inputs] && [llength $outputs]} {
+    foreach {delay check} {max through_setup min through_hold} {
+      set found [worst $delay -from [get_ports $inputs] -to [get_ports $outputs]]
+      if {[llength $found]} {
+        figure $group ${check}_slack [format %.2f [lindex $found 0]]
       }
     }
   }
