@@ -346,9 +346,11 @@ ECO's record (run 012) measures the result.
        change.
      - medium
      - Sign-off's equivalence holds only ``scan_en``, and compares the ECO
-       netlist with the patched RTL synthesized again. The negative case
-       (release 1.0's netlist against the patched RTL) was not run.
-     - sign-off equivalence and RTL checks
+       netlist with the patched RTL synthesized again. The equivalence
+       checker, from reset with ``hresetn`` free after it, found release
+       1.0's netlist different from the patched RTL at ``hreadyout`` alone
+       and the ECO's netlist equivalent.
+     - sign-off equivalence and RTL checks, record 012
    * - H10
      - In four-state simulation the port hides the register's X while
        ``hresetn`` is low, and a check at the time step of the assertion

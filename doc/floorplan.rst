@@ -331,6 +331,10 @@ The spares add 0.17 points to the utilization. Sign-off needs no entry for
 them: its structure, equivalence, RTL, crossing, gate-level simulation,
 placement and constraint checks pass on the routed block that holds them.
 
+Release 1.1 took the NAND2 of group ``spare_2_11``, beside the AHB pins on
+the north edge, for ``hreadyout`` in reset. The rest of that group stays on
+its tie, and 69 groups are whole.
+
 Routing layers
 ==============
 
@@ -352,4 +356,5 @@ the counts above and no synchronizer first stage last, nothing lies above
 M7, and every spare group is whole, fixed, tied and off the chains, within half
 a pitch of its grid point, with a group at every grid point clear of the
 SRAMs. ``make targets`` also fails unless every spare cell that placement made
-is in the final database, with its cell, place, fixed status and tie.
+is in the final database, with its cell, place and fixed status, and on its
+tie unless an ECO names it as taken.
