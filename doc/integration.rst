@@ -6,23 +6,80 @@ rrc: integration notes
 273.240 um, with signal pins on M4 and M5 at its edges and its supplies on the
 M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 ``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
-(``func``) and scan shift (``shift``). The whole sign-off of the release
-runs r1 and r2 ended SIGNOFF PASS, with 28 checks passed and six with
-nothing to judge. What they and the project's own checks left out, and the
-check that failed in r1 and passes in r2, are listed under What was not
-checked.
+(``func``) and scan shift (``shift``).
 
-Figures name the run that made them. Run r1 is the release run, ``make
-signoff`` from a clean clone of commit 3bc884d with an empty build folder. It
-builds the block to GDS and writes the views, runs the whole sign-off, and then
-runs ``make targets``, ``make views-check``, ``make exceptions``, ``make
-scan-shift`` and the four-state reset checks on the final database. It was
-stopped during the gate-level bench runs (``make gatesim``), before ``make
-idle-power``. The idle-power figures therefore come from ``make idle-power``
-on a byte-identical copy of r1's final database at the same commit. Run f2
-(commit 3e84bb7) is the block before the clock gating for idle power, and v1
-the readback of its views. Both are quoted only for comparison and for checks
-seen to fail on a bad input.
+These notes describe release 1.1. Every figure in them comes from run r3,
+the release run of 1.1, and from its ECO part, which built and checked the
+database that 1.1 hands off. Run r3 is ``make signoff`` from a clean clone of
+commit 523fd04 with an empty build folder, on 8 threads with the sign-off
+command at ``-j 4``. It rebuilds release 1.0's routed database and signs it
+off, then applies the ECO ``hreadyout_reset`` to a copy of that database,
+signs the copy off with the ECO's own configuration under the release bars,
+and runs every project script on the copy (``make targets``, ``make
+views-check``, ``make exceptions``, ``make scan-shift``, ``make fourstate``,
+``make fourstate-netlist``, ``make gatesim``, ``make idle-power`` and ``make
+port-arcs``). The record of the run is 012, ECO hreadyout_reset and release
+run r3 (1.1).
+
+The ECO's sign-off ended SIGNOFF PASS under the release bars, with 29
+checks passed and lock, antenna, rebuilt, levels and faults with nothing to
+judge. Its worst
+setup slack is +38.8 ps (``func``, SS) and its worst hold slack +14.5 ps (FF,
+both modes). What sign-off and the project's checks left out is listed under
+What was not checked.
+
+Release 1.1
+===========
+
+Release 1.0 (commit d182ae0) drove ``hreadyout`` high in reset only from the
+first rising edge of ``hclk`` with ``hresetn`` low. Release 1.1 makes the
+port the ready register ORed with the inverse of ``hresetn``, so that it is
+high from the fall of ``hresetn`` itself. The change is metal only and was
+made on release 1.0's routed database. The spare NAND2 ``spare_2_11_nand``,
+the spare nearest the ready register and the pin, takes the register's QN
+and the buffered ``hresetn`` and drives the output buffer of ``hreadyout``.
+No cell was added, removed, moved or resized, and five nets were routed
+again (r3, ``changes.rpt`` of the ECO's route stage and sign-off's frozen
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``_004445_``
+     - the ready register's QN, gains the NAND2's first input
+   * - ``net6857``
+     - ``hresetn`` after its input buffer, gains the NAND2's second input
+   * - ``net7281``
+     - the register value from the inverter, loses the output buffer
+   * - ``hreadyout_in_reset``
+     - new, from the NAND2 to the output buffer
+   * - ``spare_2_11_low``
+     - the spare group's tie net, loses the NAND2's inputs
+
+The wiring of every other net is as released. Sign-off's frozen check found
+no change to the ports, pins, pin order, outline, placement, base layers or
+clock tree (r3), so the floorplan of the top and its clock balancing stay as
+they were for 1.0. The Liberty models, the netlists, the SPEF and the GDS are
+written again from the ECO's database and must be taken again.
+
+For the integrator, 1.1 changes the following:
+
+- ``hreadyout`` is no longer driven from a flop alone. Every other output
+  still is. The port has a combinational, negative-unate arc from
+  ``hresetn``, which the Liberty models of 1.1 carry and those of 1.0 do not.
+- The arc is timed by the AHB budgets, 1,800 ps in and 1,800 ps out of the
+  4,000 ps period. ``hresetn`` has no timing exception, and the chip must not
+  give it one. At the top the arc continues through the interconnect's
+  HREADY multiplexer into the ``hready`` input of every slave, and that path
+  must be timed in ``hclk``.
+- ``hresetn`` must come free of glitches from a flop of the chip's reset
+  synchronizer. It must also reset the bus master and the interconnect, or
+  be asserted synchronously to ``hclk``, and ``hclk`` must run while it is
+  low. A low pulse that no ``hclk`` edge samples resets nothing but raises
+  ``hreadyout`` for its length. Ports, registers and observed behaviour
+  (section Outputs in reset) gives these rules and their reasons.
 
 Views
 =====
@@ -67,17 +124,21 @@ rules, so the three SPEF files are the same extraction.
 
 Notes on the timing model:
 
-- The model's delay arcs (clock to output) are written without the on-chip
-  variation derates, and its setup and hold checks with them. The chip applies
-  its own derates of 0.95 early and 1.05 late on cell delays, as the block's
-  constraints do, and then times the model as the block times itself (see
-  Readback).
+- The model's delay arcs (clock to output, and ``hresetn`` to ``hreadyout``)
+  are written without the on-chip variation derates, and its setup and hold
+  checks with them. The chip applies its own derates of 0.95 early and 1.05
+  late on cell and net delays, as the block's constraints do, and then times the
+  model as the block times itself (see Readback).
+- ``hreadyout`` has two kinds of arc in every model: a rising-edge arc from
+  ``hclk`` through the ready register, and a combinational, negative-unate
+  arc from ``hresetn``. No other output has an arc from an input.
 - The model leaves out exceptions that name internal pins. ``core_rst_n``
   therefore carries setup and hold checks against ``fclk_m2s``, ``fclk_s2m``
-  and ``hclk``, and ``m2s_rst_n`` and ``s2m_rst_n`` against ``core_clk``.
-  These checks end at the first stage of a reset synchronizer, and the chip
-  must cut them (``set_false_path`` from the reset port to the other clock).
-  Each reset is timed against its own clock only.
+  and ``hclk``, and ``m2s_rst_n`` and ``s2m_rst_n`` against ``core_clk``
+  (r3, ``make views-check``). These checks end at the first stage of a reset
+  synchronizer, and the chip must cut them (``set_false_path`` from the reset
+  port to the other clock). Each reset is timed against its own clock only.
+  ``hresetn`` is checked against ``hclk`` alone and needs no such cut.
 - The model covers ``func`` alone, with ``scan_en`` held low. Shift timing at
   the top uses the netlist, the SPEF and ``rrc_shift.sdc``.
 - The SRAMs have a typical timing view only, which the block uses at every
@@ -90,7 +151,7 @@ Pins
 ====
 
 Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
-(r1, from ``rrc.lef``). Each clock sits in the middle of its bus.
+(r3, ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +164,8 @@ Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
      - Span along the edge (um)
    * - west
      - M4
-     - ``fclk_m2s``, ``m2s_*`` (north half); ``fclk_s2m``, ``s2m_*`` (south
-       half)
+     - ``fclk_m2s`` and ``m2s_*`` in the north half, ``fclk_s2m`` and
+       ``s2m_*`` in the south half
      - 278
      - 0
      - 4.0 to 269.2 (y)
@@ -131,7 +192,7 @@ Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
 .. list-table::
    :header-rows: 1
 
-   * - Clock pin
+   * - Pin
      - Edge, layer
      - Position (um)
    * - ``core_clk``
@@ -146,6 +207,12 @@ Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
    * - ``hclk``
      - north, M5
      - x = 50.940
+   * - ``hresetn``
+     - north, M5
+     - x = 3.996
+   * - ``hreadyout``
+     - north, M5
+     - x = 62.940
 
 VDD and VSS are 13 vertical M7 straps each, 0.544 um wide, from y = 1.071 to
 272.169 um, on a 10.8 um pitch. The abstract obstructs M1 to M7 over the whole
@@ -155,9 +222,9 @@ M8.
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
 a test chip of the block alone with a ring of 10.8 um, the router reached all
-467 pins with an empty check report with the block at (10.8, 10.8) um (r1,
-``make views-check``). With the block at (11.016, 11.340) um it found no
-access point on any pin (v1).
+467 signal pins with no check marker, with the block at (10.8, 10.8) um (r3,
+``make views-check``). Record 010, hand-off views and their readback, shows
+the router finding no access point when the origin is off that grid.
 
 Clocks
 ======
@@ -166,19 +233,19 @@ Each unit of the block has a clock gate at the root of its branch. The
 clock-tree stage places every unit gate at the median of its sinks and fixes
 it before the tree is built, so the root tree reaches only the unit gates and
 the flops that run on every edge. Of the 17,761 flops, 17,608 (99.1%) are
-behind a clock gate (r1, ``make targets``). Each lane of the two capture paths
+behind a clock gate (r3, ``make targets``). Each lane of the two capture paths
 has a gate of its own, whose enable comes from the pins through an OR of the
 lane's slot bits. The PHY's hold window therefore bounds the insertion delay
 of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
-at 68.3 to 83.0 ps on ``fclk_m2s`` and 74.5 to 89.8 ps on ``fclk_s2m``,
-earliest early to latest late arrival (r1, ``make targets``). The tree, its
+at 67.4 to 90.0 ps on ``fclk_m2s`` and 73.8 to 94.9 ps on ``fclk_s2m``,
+earliest early to latest late arrival (r3, ``make targets``). The tree, its
 budgets and the bound are described in Clocks, resets and constraints
-(section Clock trees).
+(section Clock trees). The ECO left the clock tree as released.
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
-parasitics and the block's derates, and with no driver at the clock pin (r1,
+parasitics and the block's derates, and with no driver at the clock pin (r3,
 ``make views-check``). The mean is taken over each register's midpoint between
 early and late arrival, and it is the reference from which the AHB and event
 budgets count. The chip balances its launching and capturing registers to it.
@@ -195,41 +262,39 @@ budgets count. The chip balances its launching and capturing registers to it.
    * - ``core_clk``
      - 1,000 / 10,000
      - 15,105
-     - 232.5, 192.7, 270.6
-     - 179.3, 152.9, 207.9
-     - 151.6, 129.0, 176.8
+     - 250.5, 213.5, 289.6
+     - 192.1, 165.4, 219.9
+     - 161.5, 139.6, 187.2
    * - ``fclk_m2s``
      - 1,000 / 10,000
      - 1,273
-     - 99.7, 88.3, 112.6
-     - 77.7, 68.6, 87.2
-     - 66.4, 57.4, 75.5
+     - 112.6, 101.7, 125.9
+     - 87.5, 78.5, 97.2
+     - 74.2, 65.6, 83.1
    * - ``fclk_s2m``
      - 1,000 / 10,000
      - 1,273
-     - 107.5, 96.9, 119.3
-     - 83.5, 75.4, 92.9
-     - 70.7, 62.9, 78.7
+     - 109.3, 97.7, 124.2
+     - 85.3, 74.7, 97.3
+     - 72.4, 62.0, 83.1
    * - ``hclk``
      - 4,000 / 10,000
      - 110
-     - 107.2, 86.5, 119.5
-     - 82.8, 70.8, 92.4
-     - 69.6, 62.2, 77.9
+     - 89.7, 76.9, 101.8
+     - 68.5, 58.3, 78.3
+     - 57.3, 48.1, 65.9
 
-With the unit gates at the median of their sinks the ``core_clk`` tree is
-longer than before the gating change. Its mean at SS was 205.7 ps in v1.
-
-The project's own target check (``make targets``, r1) times the clocks with
+The project's own target check (``make targets``, r3) times the clocks with
 the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
-included. At SS its latest register midpoint is 261.0 ps for ``core_clk``,
-126.1 ps for ``fclk_m2s``, 131.7 ps for ``fclk_s2m`` and 125.2 ps for
-``hclk``. The driver moves the mean register midpoint at SS by 11.6 ps on
-``core_clk``, 16.2 ps on ``hclk`` and 23.5 and 21.6 ps on ``fclk_m2s`` and
-``fclk_s2m``, whose pins carry 6.2 and 5.7 fF against 2.8 fF on ``core_clk``
-and 4.0 fF on ``hclk`` (``rrc_slow.lib``).
+included. At SS its latest register midpoint is 277.9 ps for ``core_clk``,
+127.5 ps for ``fclk_m2s``, 137.8 ps for ``fclk_s2m`` and 110.5 ps for
+``hclk``. Against the driver-free means above, the driver moves the mean
+register midpoint at SS by 10.9 ps on ``core_clk``, 17.7 ps on ``hclk`` and
+11.9 and 23.2 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 2.8 fF
+(``fclk_m2s``), 6.1 fF (``fclk_s2m``), 2.6 fF (``core_clk``) and 4.4 fF
+(``hclk``) in ``rrc_slow.lib``.
 
-.. list-table:: Skew (r1, ``make targets``, SS)
+.. list-table:: Skew (r3, ``make targets``, SS)
    :header-rows: 1
 
    * - Figure
@@ -237,16 +302,16 @@ and 4.0 fF on ``hclk`` (``rrc_slow.lib``).
      - Measured
    * - ``core_clk`` skew over 15,105 registers
      - 80 ps
-     - 38.6 ps
+     - 36.1 ps
    * - capture skew within a lane, worst lane
      - 40 ps
-     - 2.5 ps (S2M lane 3)
+     - 4.3 ps (M2S lane 3)
    * - capture skew across a direction
      - 80 ps
-     - 5.9 ps (M2S), 2.6 ps (S2M)
+     - 4.3 ps (M2S), 5.7 ps (S2M)
    * - Gray pointer bit skew, worst pointer
      - 500 ps
-     - 61.0 ps (``u_fifo_m2s.u_sync_read_pointer``)
+     - 57.8 ps (``u_fifo_m2s.u_sync_read_pointer``)
 
 Port budgets
 ============
@@ -320,6 +385,46 @@ constraints. Uncertainty is 30 ps for setup and 8 ps for hold on every clock.
      - ``core_clk``, mean arrival
      - 0 / 4,000
 
+From ``hresetn`` to ``hreadyout``
+---------------------------------
+
+The path from ``hresetn`` to ``hreadyout`` takes both AHB budgets, so it has
+the 400 ps that they leave of the 4,000 ps period, less the uncertainty.
+``make port-arcs`` times it on the ECO's database with the block's own
+constraints, in each mode at SS and FF. In ``shift`` ``hresetn`` is held high
+by case analysis, so the arc is not timed there and ``hreadyout`` follows the
+ready register. The last row gives every path to ``hreadyout`` in ``shift``.
+
+.. list-table:: Worst slack to ``hreadyout`` (r3, ``make port-arcs``, ps)
+   :header-rows: 1
+
+   * - Mode, paths
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``func``, from ``hresetn``
+     - +224.3
+     - +292.9
+     - +69.6
+     - +31.1
+   * - ``shift``, from ``hresetn``
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - ``shift``, every path (from the ready register)
+     - +5,785.9
+     - +5,876.2
+     - +128.4
+     - +61.4
+
+In ``func`` the worst path to ``hreadyout`` at both corners is the one from
+``hresetn``. At SS it runs from the pin through the input buffer
+``input6857`` (37.6 ps), the NAND2 (39.8 ps) and the output buffer
+``output7281`` (42.9 ps), 123.2 ps from pin to pin with the constraints'
+driver on ``hresetn`` (r3, the port-arc setup report at SS).
+
 Readback
 ========
 
@@ -340,13 +445,13 @@ layout but the SRAMs) and both netlists, and times the netlist view with the
 SPEF and ``rrc_func.sdc`` views against the routed database with the block's
 own constraints, worst setup and hold of each clock.
 
-In r1 the model and the routed database agree within 0.46 ps on every figure
+In r3 the model and the routed database agree within 0.39 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
-event stream at SS (507.56 against 507.10 ps). The budget slack below takes
+event stream at FF (273.23 against 272.84 ps). The budget slack below takes
 the port delays from their own reference (the clock pin for the forwarded
 buses, the mean arrival above for the others).
 
-.. list-table:: Worst budget slack by port group, Liberty models (r1, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (r3, ps)
    :header-rows: 1
 
    * - Ports
@@ -356,100 +461,116 @@ buses, the mean arrival above for the others).
      - FF
    * - M2S bus and reset
      - input setup
-     - 337.1
-     - 400.4
-     - 433.3
+     - 291.1
+     - 371.0
+     - 412.1
    * - M2S bus and reset
      - input hold
-     - 101.4
-     - 105.4
-     - 106.9
+     - 92.1
+     - 98.2
+     - 99.2
    * - S2M bus and reset
      - input setup
-     - 334.7
-     - 398.6
-     - 432.5
+     - 316.0
+     - 387.3
+     - 424.5
    * - S2M bus and reset
      - input hold
-     - 97.4
-     - 101.4
-     - 99.9
-   * - AHB-Lite inputs
+     - 95.0
+     - 99.0
+     - 100.2
+   * - AHB-Lite inputs (``hresetn`` to ``hreadyout``)
      - input setup
-     - 1,476.1
-     - 1,683.4
-     - 1,795.2
+     - 162.0
+     - 219.0
+     - 251.1
    * - AHB-Lite inputs
      - input hold
-     - 41.8
-     - 28.2
-     - 17.6
-   * - AHB-Lite outputs
+     - 43.4
+     - 27.5
+     - 16.3
+   * - AHB-Lite outputs (``hresetn`` to ``hreadyout``)
      - output setup
-     - 1,995.9
-     - 2,049.5
-     - 2,080.4
-   * - AHB-Lite outputs
+     - 341.4
+     - 356.1
+     - 365.6
+   * - AHB-Lite outputs (``hresetn`` to ``hreadyout``)
      - output hold
-     - 78.7
-     - 52.5
-     - 36.5
+     - -2.3
+     - -9.8
+     - -15.3
    * - ``evt_ready``, ``core_rst_n``
      - input setup
-     - 191.7
-     - 281.4
-     - 329.3
+     - 121.6
+     - 241.4
+     - 305.5
    * - ``evt_ready``, ``core_rst_n``
      - input hold
-     - 64.0
-     - 46.9
-     - 33.7
+     - 105.1
+     - 72.7
+     - 50.4
    * - ``evt_valid``, ``evt_data``
      - output setup
-     - 294.9
-     - 381.3
-     - 431.5
+     - 349.5
+     - 419.6
+     - 458.3
    * - ``evt_valid``, ``evt_data``
      - output hold
-     - 79.8
-     - 51.6
-     - 34.8
+     - 75.4
+     - 50.0
+     - 33.8
 
-.. list-table:: Clock to output from the clock pin, late and early (r1, ps)
+In 1.1 the worst AHB input setup and the worst AHB output figures are those
+of the path from ``hresetn`` to ``hreadyout``. The check moves a budget by
+the mean insertion delay of ``hclk`` once, which holds for a path that starts
+or ends at a register but not for this path, whose input and output delays
+both count from the mean arrival and cancel. The three rows marked with the
+arc are therefore not its slack against the budgets, and the negative output
+hold figures are not a violation. The arc's slack against the budgets is the
+``func`` row of ``make port-arcs`` above (setup +224.3 ps and hold +69.6 ps at
+SS). Read from the pin, the model gives it 251.69 ps of setup and 87.41 ps
+of hold slack at SS. The check reports only the worst path of each group, so
+r3 gives no separate figure for the register paths of the AHB ports. The
+readback was changed after r3 to give such a path rows of its own (record
+012).
+
+.. list-table:: Clock to output from the clock pin, late and early (r3, ps)
    :header-rows: 1
 
    * - Ports
      - SS
      - TT
      - FF
-   * - ``hreadyout``, ``hrdata``, ``hresp``
-     - 281.3, 193.8
-     - 203.3, 143.3
-     - 159.2, 114.1
+   * - AHB-Lite outputs, set by ``hresetn`` to ``hreadyout``
+     - 1,918.31, 95.41
+     - 1,882.45, 66.73
+     - 1,861.63, 49.94
    * - ``evt_valid``, ``evt_data``
-     - 507.6, 320.3
-     - 368.0, 239.0
-     - 290.1, 194.4
+     - 470.99, 333.85
+     - 342.55, 250.07
+     - 273.23, 203.32
+
+The AHB row holds the input delay of ``hresetn`` (1,800 ps late and 0 early,
+counted from the ``hclk`` pin) and the arc's delay through the model.
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (for example ``core_clk`` setup +40.31 ps
-and hold +33.32 ps, r1). At TT the worst setup of every clock is 2.5 ps
-higher from the views than on the routed database, and at FF 0.4 ps lower.
-Hold is equal at both corners but for ``hclk`` (+0.13 ps at TT, -0.40 ps at
-FF). ``rrc_func.sdc`` carries the budgets' reference registers as resolved at
-SS, and at the other corners the constraints pick the register nearest that
-corner's mean. With ``rrc_func.sdc`` read on the routed database as well, the
-TT figures were equal (v1). A chip that times the block flat at TT or FF with
-this SDC therefore sees the mean-referenced port budgets up to 2.5 ps off
-(r1), and the check allows 10 ps there against 3 ps at SS.
+hold of every clock exactly at SS (for example ``core_clk`` setup +32.28 ps
+and hold +28.98 ps, r3). At TT the worst setup of ``core_clk``,
+``fclk_m2s`` and ``fclk_s2m`` is 0.79 to 0.80 ps higher from the views than
+on the routed database, and at FF 3.79 to 3.80 ps higher. The worst setup of
+``hclk`` and every hold figure are equal at both corners. ``rrc_func.sdc``
+carries the budgets' reference registers as resolved at SS, while at the
+other corners the block's constraints pick the register nearest that
+corner's mean, so the two sessions can differ there. The check allows 10 ps
+at TT and FF against 3 ps at SS.
 
-The check was seen to fail on a bad input in v1: with the late rising table of
-``evt_valid`` in a copy of ``rrc_slow.lib`` raised by 50 ps, it read 489.58
-against 436.76 ps and ended with ``views-check: FAILED, 1 problems``. A change
-of the first table entry alone (zero load) moved the arc at 5 fF by 2.3 ps and
-passed, so the check covers arcs as the chip uses them, not every entry of a
-table. A copy of the LEF with VDD moved to M6 failed it too
-(``lef: VDD is not a POWER pin on M7 alone``).
+The check was seen to fail on a bad input in record 010, hand-off views and
+their readback: a raised table in a copy of ``rrc_slow.lib`` and a copy of
+the LEF with VDD off M7 each failed it. A change of the zero-load entry of a
+table alone passed there, so the check covers arcs at the loads that the chip
+uses, not every entry of a table. ``make port-arcs`` fails on release 1.0's
+database, where ``func`` has no path from ``hresetn`` to ``hreadyout``
+(record 012, ECO hreadyout_reset and release run r3 (1.1)).
 
 Interfaces
 ==========
@@ -469,6 +590,7 @@ the protocols. In short:
 - AHB-Lite. A 32-bit slave on ``hclk``. ID, STATUS and SCRATCH answer without
   wait states. Registers from 0x100 up are in the core clock domain, answer
   after a few wait states, and get ERROR while the core is in reset.
+  ``hreadyout`` is high while ``hresetn`` is low.
 
 Scan
 ====
@@ -476,8 +598,8 @@ Scan
 Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge
 of their clock while ``scan_en`` is high, with the four resets held high. The
 chains invert in places, because the kit's scan flops have an inverted output
-only. Chain lengths are those of the routed netlist (r1, the placement stage's
-chain report).
+only. The ECO left the order and length of every chain as they were. Chain
+lengths are those of the final netlist (r3, ``make scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +623,11 @@ chain report).
      - ``core_clk``
      - 1,365
 
-The 17,761 flops of the 16 chains shifted all-zero, all-one and a
-pseudo-random pattern in the scan shift simulation of the final netlist (r1,
-``make scan-shift``, 16 of 16 chains, 4,250 cycles at 100 MHz). In ``func``
-``scan_en`` must be low, and ``scan_in`` and ``scan_out`` carry nothing.
+The 17,761 flops of the 16 chains shifted all-zero, a pattern and all-one in
+the scan shift simulation of the final netlist (r3, ``make scan-shift``, 16 of
+16 chains, 4,250 cycles at 100 MHz). In ``func`` ``scan_en`` must be low, and
+``scan_in`` and ``scan_out`` carry nothing. With ``hresetn`` held high in
+shift, ``hreadyout`` follows the ready register.
 
 Resets
 ======
@@ -540,18 +663,35 @@ of one domain reaches another domain only through a two-flop synchronizer.
      - The beat taken at the first ``fclk_s2m`` edge that samples the reset
        high is accepted.
    * - ``hresetn``
-     - the AHB slave, SCRATCH and the request side of the register bridge.
-       Core registers and counters keep their values.
+     - ``hreadyout`` is high from the fall of ``hresetn``, after the arc's
+       delay. The AHB slave, SCRATCH and the request side of the register
+       bridge are reset at the first rising edge of ``hclk`` that samples
+       ``hresetn`` low. Core registers and counters keep their values.
      - An access in the first ``hclk`` cycle after the release is accepted.
 
 A beat that reaches the pins in the three forwarded-clock cycles after
 ``core_rst_n`` rises may be dropped, which costs at most the flit it belongs to.
 
+Until the first ``hclk`` edge in reset, ``hresp`` and ``hrdata`` keep their
+last values beside a high ``hreadyout``, and the port follows the ready
+register again from the release. The rules of use for ``hresetn`` are those
+under Release 1.1, and Ports, registers and observed behaviour (section
+Outputs in reset) states them in full.
+
+In r3 the four-state reset check found no control output unknown after reset
+on the RTL and on the final netlist (``make fourstate``, ``make
+fourstate-netlist``, 917 core cycles with known controls), and both now check
+``hreadyout`` before the first ``hclk`` edge. The sign-off gate-level check
+passed all 22 of its items, the 11 bench runs (the new ``hresetn`` run
+included) on the synthesized and on the final netlist, each from three random
+starts and from all ones. ``make gatesim`` passed all 22 of its runs, the 11
+bench runs on the final netlist in the simulator, four-state and two-state.
+
 Power
 =====
 
 Power is reported at TT with the typical parasitics, from gate-level activity
-of the final netlist over 2 us of each bench run's steady state (r1, ``make
+of the final netlist over 2 us of each bench run's steady state (r3, ``make
 idle-power``). Full load is the sustained workload run (both directions at
 full rate), idle is idle flits only with AHB quiet.
 
@@ -562,41 +702,41 @@ full rate), idle is idle flits only with AHB quiet.
      - Full load (mW)
      - Idle (mW)
    * - sequential cells
-     - 4.400
-     - 0.465
+     - 4.330
+     - 0.459
    * - combinational cells
-     - 5.920
-     - 0.523
+     - 6.050
+     - 0.528
    * - clock network
-     - 5.980
-     - 0.793
+     - 6.070
+     - 0.830
    * - standard cells
-     - 16.300
-     - 1.780
+     - 16.400
+     - 1.820
    * - SRAMs (Liberty, typical view, an estimate)
      - 19.400
      - 1.160
    * - standard-cell leakage, included above
-     - 0.240
-     - 0.268
+     - 0.24
+     - 0.27
    * - SRAM leakage (Liberty), included above
-     - 1.160
-     - 1.160
+     - 1.16
+     - 1.16
 
-Idle standard-cell power is 10.9% of full load, within the requirements' 15%.
-Before the clock gating for idle power it was 18.4% (3.03 of 16.50 mW, f2),
-with 1.50 mW in the clock network. Sign-off's own power check on the workload
-run gives 44.75 mW in all at TT (r1), with the requirements' 1.5 mW per SRAM
-added to the SRAM views. Its method and window differ from the table's, so its
-total is not the sum of the table.
+Idle standard-cell power is 11.1% of full load, within the requirements' 15%.
+The clock gating that brings it there is described in record 009, clock
+gating for idle power. Sign-off's own power check on the workload run gives
+44.89 mW in all at TT (r3), with the specified 1.5 mW per SRAM added to the
+SRAM views, of which 31.03 mW is in the SRAMs. Its method and window differ
+from the table's, so its total is not the sum of the table.
 
 IR drop
 =======
 
 Sign-off's static IR drop at the workload's power, with 1.5 mW per SRAM and
-the supplies fed at the 13 M7 pins of each rail, is 0.52% on VDD and 0.50% on
-VSS (r1). The drops of the block and the chip's grid add, and the
-requirements' limit is 2% per rail, so 1.48% on VDD and 1.50% on VSS are left
+the supplies fed at the 13 M7 pins of each rail, is 0.73% on VDD and 0.69% on
+VSS (r3). The drops of the block and the chip's grid add, and the
+requirements' limit is 2% per rail, so 1.27% on VDD and 1.31% on VSS are left
 for the chip's grid down to the block's M7 pins. The figure rests on the SRAM
 estimate and is static only.
 
@@ -604,13 +744,14 @@ Timing exceptions
 =================
 
 Every exception of both modes is below, with its reason as written above it in
-the constraints. The endpoints were counted on the routed database by ``make
-exceptions`` (r1): for a path exception, the endpoints of the paths that it
+the constraints. The endpoints were counted on the ECO's database by ``make
+exceptions`` (r3): for a path exception, the endpoints of the paths that it
 covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
 endpoints in ``func`` and 710 in ``shift``, 1,462 in all, which equals the
-count of sign-off's exceptions check (r1).
+count of sign-off's exceptions check (r3). The ECO added no exception, and
+``hresetn`` has none in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -625,20 +766,20 @@ count of sign-off's exceptions check (r1).
    * - ``set_case_analysis 0``
      - ``scan_en``
      -
-     - 19,711
+     - 19,710
      -
      - the block only shifts with ``scan_en`` high
    * - ``set_case_analysis 1``
      - ``scan_en``
      -
      -
-     - 19,711
+     - 19,710
      - the mode times only the shift through the chains
    * - ``set_case_analysis 1``
      - ``core_rst_n``, ``m2s_rst_n``, ``s2m_rst_n``, ``hresetn``
      -
      -
-     - 77
+     - 87
      - the resets must be high while the chains shift
    * - max delay 400, hold false
      - clock ``fclk_m2s``
@@ -751,7 +892,7 @@ count of sign-off's exceptions check (r1).
      - ``scan_in`` reaches only scan inputs, which are deselected while
        ``scan_en`` is low, so it is bounded as an asynchronous input
    * - max delay 1,000
-     - 
+     -
      - ``scan_out[*]``
      - 16
      -
@@ -767,60 +908,56 @@ groups, multicycle paths or disabled arcs.
 What was not checked
 ====================
 
-- Sign-off ran with its ordinary bars (``--record``), not with its release
-  option.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (r1).
+  cells' pins and extracted no devices (r3).
 - Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
-  violation. It left 46,478 markers in 13 rules that stock blocks also break,
-  which it does not judge (r1). The rest of the block was not checked by the
+  violation. It left 46,450 markers in 13 rules that stock blocks also break,
+  which it does not judge (r3). The rest of the block was not checked by the
   deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge (r1).
-- Sign-off's comparison of the final netlist with the RTL proves the next
-  state of 17,313 of the 17,764 registers. The other 451 rest on 64 random
-  runs of 20,000 cycles, which found no difference (r1). Equivalence and this
-  comparison hold ``scan_en`` at 0 and leave ``scan_out`` out.
+  judge (r3).
+- Sign-off's comparison of the final netlist with the patched RTL proves the
+  next state of 17,308 of the 17,764 registers. The other 456 rest on 64
+  random runs of 20,000 cycles, which found no difference (r3). Equivalence
+  with the patched RTL synthesized again proves all 17,764. Both hold
+  ``scan_en`` at 0 and leave ``scan_out`` out. Release 1.0's netlist was not
+  compared with the patched RTL, so no run showed that the comparison sees
+  the change.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
   chip-level design has read the views. Capture cycles of a scan test are
   timed in neither mode.
-- ``hreadyout`` is high in reset only from the first rising edge of ``hclk``
-  with ``hresetn`` low. Before that edge it is unknown after power-up, and it
-  stays low for up to one ``hclk`` cycle when ``hresetn`` falls in a wait
-  state, although AHB-Lite asks for it high during all of reset. ``hclk``
-  must therefore run while ``hresetn`` is low.
+- In the readback the path from ``hresetn`` to ``hreadyout`` sets the worst
+  AHB input setup and every AHB output figure, so r3 gives no separate
+  budget slack or clock to output for the register paths of the AHB ports.
+  The Liberty models carry those arcs, and sign-off timed them with the
+  block's own constraints.
+- No simulation with cell delays was run. The bench checks ``hreadyout``
+  50 ps after every change of ``hresetn`` or ``hreadyout``, so a shorter
+  glitch on the port would not be seen. A low pulse on ``hresetn`` that no
+  ``hclk`` edge samples is outside the rules of use and was not simulated.
 - In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
   hold data without a reset, so it has no defined value in functional
   operation, and it is not checked there.
-- In r1 every four-state bench run of the final netlist that ended
-  (``make gatesim``) failed with the event port unknown. The capture lane
-  gates had no reset term, so in a four-state simulation the capture flops
-  kept their own enables unknown from power-up. Commit d182ae0 gives the lane
-  gates the forwarded reset as an enable term, and in r2 all 20 gate-level
-  runs pass, four-state and two-state. The other figures of these notes come
-  from r1. r2 differs from it only by that term, which moved synthesis: its
-  sign-off reads setup +38.8 ps and hold +14.5 ps at FF (r1: +46.5 and
-  +13.8 ps), idle power 11.1%, and core_clk insertion 277.9 ps at SS. The
-  README gives r2's figures.
-- Idle power and the mutant draws, the two items open before the release,
-  now pass. Idle standard-cell power is 10.9% of full load in r1 and 11.1%
-  in r2 (bar 15%).
-  Sign-off's mutants check catches 29 of the 30 mutants of the all-module
+- Sign-off's mutants check catches 29 of the 30 mutants of the all-module
   draw (bar 85%) and 15 of the 20 of the control draw (bar 70%), and proved
-  one more of each draw equivalent (r1). The six survivors are listed in its
-  report.
+  one more of the all-module draw and two more of the control draw equivalent
+  (r3). The six survivors are listed in its report.
+- The two-state gate-level runs of ``make gatesim`` use one random start.
+  Sign-off's own gate-level runs use three and all ones.
+- The IR drop is static, fed at the 13 M7 block pins of each rail.
 
 ECO
 ===
 
-Changes made to the routed block as an ECO after this hand-off, with their
-own sign-off configuration and figures, are described in ECOs (the ECO page
-of these documents), together with the ECO stage that every build passes
+Changes made to the routed block as an ECO after a hand-off, with their own
+sign-off configuration and figures, are described in ECOs (the ECO page of
+these documents), together with the ECO stage that every build passes
 through and the spare groups that a metal-only change can use. The block
-carries 70 spare groups of eight cells, and all 560 cells are fixed, tied and
-in place in the final database (r1, ``make targets``). ``make views`` and
-``make views-check`` read the final stage's database, so they serve a block
-changed by an ECO alike.
+carries 70 spare groups of eight cells. All 560 cells are fixed and in place
+in the final database of 1.1, and every one but ``spare_2_11_nand``, which
+the ECO took, is on its tie (r3, ``make targets``). ``make views`` and ``make
+views-check`` read the final stage's database, so they serve a block changed
+by an ECO alike.

@@ -175,3 +175,27 @@ area reported by the stage. Records of the runs are beside this file.
      - 68,633 synthesized, 95,211 after routing
      - 14,463 cells, die 37,507
      - 011
+   * - e2
+     - working tree before 4d888b7, ECO copy completed by hand
+     - sign-off of the ECO hreadyout_reset (recording run), PASS
+     - +38.8 (sign-off, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 0 cells changed, 5 nets rerouted
+     - 14,463 cells, die 37,507
+     - 012
+   * - r3
+     - 523fd04
+     - release run of 1.1: release 1.0 and the ECO, each whole sign-off PASS
+       (the ECO's under the release bars), every project script passes on
+       both
+     - +38.8 (sign-off of the ECO, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 95,211 after routing, 0 cells changed, 5 nets rerouted
+     - 14,463 cells, die 37,507
+     - 012
