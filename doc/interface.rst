@@ -280,6 +280,14 @@ drains to the shadow table within 16 core cycles when the block is otherwise
 idle. Writes to one line drain in MemWr order. A drained entry keeps the
 signature that it displaced from the shadow table.
 
+A write tag that is used again while a write of that tag is outstanding is
+matched by order alone. The device must then return the NDRs of that tag in
+MemWr order, and every write of the tag must be tracked. Otherwise an NDR can
+complete a younger write before that write reaches memory, the younger write
+drains early, and a read inserted after the drain that returns the memory
+value is raised as a MISMATCH. The same happens when the older write of the
+tag was not tracked or has expired.
+
 When a MemWr finds every entry in use, the entry that drained first is freed.
 When no drained entry exists, the write is not tracked: WRITES_UNTRACKED counts
 it, UNTRACKED_WRITE is raised, and the line's shadow entry is removed. A write

@@ -175,12 +175,26 @@ memory held between a MemRd and its DRS, and in one rule returns a wrong
 value. The block has a request table of one set of two ways, a write buffer of
 two entries and a shadow table of one set of one way. Drain and loss stamps
 are kept as ranks against the insert stamps of live reads, so the counter
-never wraps. Three modes start from reset: M2S losses without expiry, expiry
-alone, and expiry with one lost DRS or NDR. The model checks that no MISMATCH
-is raised for a value that memory could return, that with a known old value
-the verdict follows the check rules exactly, that request and buffer entries
-belong to one request, that writes to a line drain in MemWr order, and that in
-every busy state a device or block step is enabled that lowers the work left.
+never wraps. Four modes start from reset: M2S losses without expiry, expiry
+alone, expiry with one lost DRS or NDR, and reuse of write tags without expiry
+or losses. The model checks that no MISMATCH is raised for a value that memory
+could return, that with a known old value the verdict follows the check rules
+exactly, that request and buffer entries belong to one request, that writes to
+a line drain in MemWr order, and that in every busy state a device or block
+step is enabled that lowers the work left. The host marks the reads whose old
+value is lost at each eviction, freed entry, purge and lost content, apart from
+the loss records of the block, so that a loss that the block fails to record
+shows as a MISMATCH that the host does not accept.
+
+In the reuse mode a MemWr may take the tag of an outstanding write while every
+write of that tag is tracked, and the device returns the NDRs of one tag in
+MemWr order. Outside these limits an NDR can complete a younger write of its
+tag before that write reaches memory. The write then drains early, and a read
+inserted after the drain that returns the memory value is flagged as a
+MISMATCH. The model found this false MISMATCH in each of three cases: the
+device answers the younger write first, the older write was not tracked, or
+the older write expired. These cases are a limit of the design as specified,
+not of the model.
 
 The pipeline model (``model/rrc_pipeline.m``) steps the request table and the
 shadow table one core cycle at a time. It has one set of two ways, a
@@ -192,6 +206,8 @@ unwritten entry and leaves no stale entry, and that no way is allocated twice.
 The shadow part checks drains, checks and purges in consecutive cycles
 against an in-order table.
 
+One run of ``make model`` gave these results:
+
 .. list-table::
    :header-rows: 1
 
@@ -200,12 +216,12 @@ against an in-order table.
      - Time (4 threads)
      - Result
    * - rrc_messages
-     - 5,514,220
-     - 87 s
+     - 6,370,595
+     - 105 s
      - pass
    * - rrc_pipeline
      - 684,274
-     - 50 s
+     - 54 s
      - pass
 
 Each rule below was added after a model found a failing case for it:
@@ -252,13 +268,21 @@ Each rule below was added after a model found a failing case for it:
      - A lookup that removes an entry drops its queued write.
 
 The models leave out the three-cycle window between directions, reuse of an
-outstanding tag, reads of more than one line, the 16-bit wrap of the stamp,
-events and counters. Two mutants of the message model survive and are listed
-as misses: a drain that records no loss when it evicts (which appears to
-change no verdict, because a read that needs the evicted value either misses
-the shadow table at its header or meets an entry that displaced nothing) and
-an NDR that completes the youngest entry of its tag (which differs only when
-a write tag is reused while outstanding, and which the model never does).
+outstanding read tag other than the duplicate that a lost DRS leaves, reads of
+more than one line, loss groups of more than one line, the 16-bit wrap of the
+stamp, events and counters.
+
+Two mutants of the message model that earlier runs did not catch are now
+caught. A drain that records no loss when it evicts changes the verdict of a
+read whose DRS header hit the shadow table before the eviction and whose body
+arrives after it. The block then raises a MISMATCH where the check rules give
+UNCHECKED, and the model stops on "mismatch with an unknown old value" after
+eleven steps. An NDR that completes the youngest entry of its tag fails in the
+reuse mode on "NDR completes another live write" after four steps. With that
+assertion and the ownership invariants removed, the same mutant gives a false
+MISMATCH after eight steps. In the reference model the first mutant is caught
+by the test of an eviction in another shadow set of the read's loss group, and
+the second by the test of two writes of one tag.
 
 Events and registers
 ====================

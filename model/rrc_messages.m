@@ -27,6 +27,7 @@ type
   host_state_t: enum { HOST_IDLE, READ_OUTSTANDING, READ_ANSWERING, WRITE_ISSUED, WRITE_APPLIED };
   host_t: record
     state: host_state_t;
+    tag: tag_t;
     line: line_t;
     tracked: boolean;
     legal: value_set_t;
@@ -89,6 +90,7 @@ type
 
 var
   expiry: boolean;
+  reuse: boolean;
   m2s_loss: boolean;
   s2m_loss: boolean;
   s2m_loss_left: boolean;
@@ -148,6 +150,31 @@ begin
     endif;
   endfor;
   return count;
+end;
+
+-- A write may carry the tag of another outstanding write, so writes are
+-- indexed by host slot and carry their own tag. Reads always use their slot
+-- as their tag.
+
+function tag_in_use(g: tag_t): boolean;
+begin
+  return exists u: tag_t do is_write(u) & host[u].tag = g endexists;
+end;
+
+function reusable(g: tag_t): boolean;
+begin
+  return tag_in_use(g) &
+    forall u: tag_t do (is_write(u) & host[u].tag = g) -> host[u].tracked endforall;
+end;
+
+-- The device answers the writes of one tag in MemWr order. In any other order
+-- the block cannot tell which write an NDR answers.
+function ndr_ready(t: tag_t): boolean;
+begin
+  return host[t].state = WRITE_APPLIED &
+    !exists u: tag_t do
+      u != t & is_write(u) & host[u].tag = host[t].tag & host[u].rank < host[t].rank
+    endexists;
 end;
 
 -- work left for the device and the block
@@ -362,10 +389,23 @@ end;
 
 -- losses
 
+-- The host marks a lost old value apart from the block's loss record, so
+-- that a record left out by the block shows as a verdict the host rejects.
+
 procedure note_line_loss(l: line_t);
 begin
   line_loss[l] := drain_counter;
   advance_counter();
+end;
+
+procedure note_global_loss();
+begin
+  global_loss := drain_counter;
+  advance_counter();
+end;
+
+procedure old_value_lost(l: line_t);
+begin
   for t: tag_t do
     if is_read(t) then
       if host[t].line = l then
@@ -375,10 +415,8 @@ begin
   endfor;
 end;
 
-procedure note_global_loss();
+procedure every_old_value_lost();
 begin
-  global_loss := drain_counter;
-  advance_counter();
   for t: tag_t do
     if is_read(t) then
       host[t].lost := true;
@@ -408,6 +446,7 @@ begin
       endif;
     endif;
   endfor;
+  old_value_lost(l);
   note_line_loss(l);
   mark_stale(l, false);
 end;
@@ -417,6 +456,7 @@ begin
   for s: shadow_way_t do
     clear_shadow(s);
   endfor;
+  every_old_value_lost();
   note_global_loss();
   mark_stale(OBSERVED, true);
 end;
@@ -426,6 +466,7 @@ end;
 procedure s2m_lost();
 begin
   s2m_loss_left := false;
+  every_old_value_lost();
   note_global_loss();
 end;
 
@@ -454,10 +495,11 @@ begin
   host[t].new_entry := false;
 end;
 
-procedure issue_write(t: tag_t; l: line_t; v: value_t);
+procedure issue_write(t: tag_t; g: tag_t; l: line_t; v: value_t);
 begin
   host[t].rank := count_writes();
   host[t].state := WRITE_ISSUED;
+  host[t].tag := g;
   host[t].line := l;
   host[t].value := v;
   host[t].tracked := false;
@@ -525,6 +567,7 @@ begin
   endfor;
   if !found & drained_count > 0 then
     chosen := drain_queue[0];
+    old_value_lost(buffer[chosen].line);
     note_line_loss(buffer[chosen].line);
     free_entry(chosen);
     found := true;
@@ -536,7 +579,7 @@ begin
     youngest_undrained(l, has_prev, prev);
     buffer[chosen].rank := count_undrained();
     buffer[chosen].state := ENTRY_PENDING;
-    buffer[chosen].tag := t;
+    buffer[chosen].tag := host[t].tag;
     buffer[chosen].line := l;
     buffer[chosen].signature := v;
     buffer[chosen].has_prev := has_prev;
@@ -618,6 +661,7 @@ begin
       if !free_found then
         slot := victim;
         victim := (victim + 1) % SHADOW_WAYS;
+        old_value_lost(shadow[slot].line);
         note_line_loss(shadow[slot].line);
       endif;
       for t: tag_t do
@@ -766,14 +810,21 @@ end;
 -- mode 0: M2S losses, no expiry
 -- mode 1: expiry, no losses
 -- mode 2: expiry and one S2M loss
+-- mode 3: write tags reused while outstanding, no expiry, no losses
+--
+-- A reused tag is only taken while every write that carries it is tracked,
+-- and never with expiry or losses. An NDR whose write the block dropped would
+-- otherwise complete a younger write of the tag before it reaches memory, and
+-- a read inserted after its drain is flagged for returning the memory value.
 
-ruleset mode: 0..2; initial: value_t do
+ruleset mode: 0..3; initial: value_t do
   startstate "reset"
   begin
     m2s_loss := mode = 0;
-    expiry := mode != 0;
+    expiry := mode = 1 | mode = 2;
     s2m_loss := mode = 2;
     s2m_loss_left := mode = 2;
+    reuse := mode = 3;
     for l: line_t do
       memory[l] := initial;
       drained_value[l].valid := false;
@@ -833,21 +884,24 @@ ruleset t: tag_t; l: line_t do
   end;
 end;
 
-ruleset t: tag_t; l: line_t; v: value_t do
+ruleset t: tag_t; g: tag_t; l: line_t; v: value_t do
   rule "MemWr"
-    host[t].state = HOST_IDLE & (l = OBSERVED | (v = memory[OTHER] & !s2m_loss))
+    host[t].state = HOST_IDLE & (l = OBSERVED | (v = memory[OTHER] & !s2m_loss)) &
+    ((g = t & !tag_in_use(t)) | (reuse & reusable(g)))
   ==>
   begin
-    issue_write(t, l, v);
+    issue_write(t, g, l, v);
     track_write(t, l, v);
     settle();
   end;
+end;
 
+ruleset t: tag_t; l: line_t; v: value_t do
   rule "MemWr lost on M2S"
     host[t].state = HOST_IDLE & m2s_loss & (l = OBSERVED | (v = memory[OTHER] & !s2m_loss))
   ==>
   begin
-    issue_write(t, l, v);
+    issue_write(t, t, l, v);
     m2s_lost();
     settle();
   end;
@@ -882,7 +936,7 @@ ruleset t: tag_t do
   end;
 
   rule "NDR"
-    host[t].state = WRITE_APPLIED & !drs.open
+    ndr_ready(t) & !drs.open
   ==>
   var
     found: boolean;
@@ -893,7 +947,7 @@ ruleset t: tag_t do
     found := false;
     for e: entry_t do
       if buffer[e].state = ENTRY_PENDING then
-        if buffer[e].tag = t then
+        if buffer[e].tag = host[t].tag then
           if !found then
             oldest := e;
             found := true;
@@ -917,7 +971,7 @@ ruleset t: tag_t do
   end;
 
   rule "NDR lost on S2M"
-    host[t].state = WRITE_APPLIED & !drs.open & s2m_loss_left
+    ndr_ready(t) & !drs.open & s2m_loss_left
   ==>
   var
     before: work_t;
@@ -1081,7 +1135,8 @@ invariant "a buffer entry belongs to one write"
      host[buffer[e].owner].tracked &
      host[buffer[e].owner].entry = e &
      host[buffer[e].owner].line = buffer[e].line &
-     host[buffer[e].owner].value = buffer[e].signature)
+     host[buffer[e].owner].value = buffer[e].signature &
+     host[buffer[e].owner].tag = buffer[e].tag)
   endforall;
 
 invariant "a tracked write owns its entry"
@@ -1116,7 +1171,7 @@ invariant "a busy state has a progress rule"
         u != t & host[u].state = WRITE_ISSUED &
         host[u].line = host[t].line & host[u].rank < host[t].rank
       endexists) |
-     host[t].state = WRITE_APPLIED |
+     ndr_ready(t) |
      host[t].state = READ_OUTSTANDING
    endexists) |
   (exists e: entry_t do

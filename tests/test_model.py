@@ -274,3 +274,24 @@ def test_first_ndr_completes_the_older_write_of_its_tag():
     model = run(schedule(plan))
     assert kinds(model) == [("MISMATCH", 0x20)]
     assert counters(model)["RETURNS_MATCHED"] == 1
+
+
+def test_eviction_is_a_loss_for_its_group():
+    group = 0x0B
+    line = 0x60020 | group
+    crowded = [(k << 16) | 0x40 | group for k in range(1, 6)]
+    plan = LOCK + [(M2S, mc.memwr(1, line, 1)), (S2M, mc.ndr(1))]
+    plan += [(M2S, mc.memwr(0x10 + k, other, 0x10 + k)) for k, other in enumerate(crowded[:4])]
+    plan += [(S2M, sum((mc.ndr(0x10 + k) for k in range(4)), [])),
+             (M2S, mc.memrd(0x20, line))]
+    evict = [(M2S, mc.memwr(0x14, crowded[4], 0x14)), (S2M, mc.ndr(0x14))]
+    answer = [(S2M, mc.drs(0x20, 9))]
+
+    # the fifth line of the full set evicts a way of the read's group, though not of its set
+    model = run(schedule(plan + evict + answer))
+    counts = counters(model)
+    assert counts.get("UNCHECKED") == 1
+    assert "MISMATCHES" not in counts
+
+    model = run(schedule(plan + answer))
+    assert kinds(model) == [("MISMATCH", 0x20)]
