@@ -23,12 +23,12 @@ $(BUILD)/synth/rrc.v: $(BUILD)/synth/inputs.sha
 	  || (tail -30 $(BUILD)/synth/log.txt; exit 1)
 	@grep -m1 'cells$$' $(BUILD)/synth/cells.rpt
 
-$(BUILD)/eqcheck/inputs.sha: $(BUILD)/place/rrc.odb $(RTL_FILES) tools/eqcheck.sh FORCE
+$(BUILD)/equiv/inputs.sha: $(BUILD)/place/rrc.odb $(RTL_FILES) tools/eqcheck.sh FORCE
 	$(stamp)
 
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
 	@rm -f $@
-	bash tools/eqcheck.sh $(BUILD)/eqcheck $(BUILD)/place/rrc.v $(BUILD)/synth/hints $(RTL_FILES)
+	bash tools/eqcheck.sh $(BUILD)/equiv $(BUILD)/place/rrc.v $(BUILD)/synth/hints $(RTL_FILES)
 	@touch $@
 
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
