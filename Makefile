@@ -294,7 +294,7 @@ eco-signoff: eco-change
 	if [ -f eco/$(ECO)/port_arcs ]; then $(ECO_MAKE) port-arcs $$(cat eco/$(ECO)/port_arcs) || status=1; fi; \
 	exit $$status
 
-equiv: $(BUILD)/eqcheck/passed
+equiv: $(BUILD)/equiv/passed
 
 check-floorplan: $(BUILD)/place/rrc.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/rrc.def --placed $(BUILD)/place/rrc.def
