@@ -9,7 +9,8 @@ shift 2
 mkdir -p "$out_dir"
 out_dir=$(realpath "$out_dir")
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-limit=${GATESIM_TIMEOUT:-900}
+# covers a host three times as slow as the one measured, where the longest run (two-state races) took 488 s
+limit=${GATESIM_TIMEOUT:-1500}
 
 if ! python3 scripts/power_models.py --kit "$kit/verilog/stdcell" --netlist "$netlist" --out "$out_dir" \
     > "$out_dir/models.log" 2>&1; then
