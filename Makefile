@@ -11,6 +11,8 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := rtl/rrc_pkg.sv $(filter-out rtl/rrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 SDC_FUNC := constraints/func.sdc
+# func.sdc sources the shared part, so a stage that reads it depends on both
+SDC_READ := $(SDC_FUNC) constraints/common.sdc
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SETTINGS_OVERRIDE)
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -56,12 +58,12 @@ endef
 
 synth: $(BUILD)/synth/rrc.v
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS) FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_READ) $(SYNTH_INPUTS) FORCE
 	$(stamp)
 
 floorplan: $(BUILD)/floorplan/rrc.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rrc.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/rrc.v $(SDC_READ) $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/rrc.odb: $(BUILD)/floorplan/inputs.sha
@@ -69,7 +71,7 @@ $(BUILD)/floorplan/rrc.odb: $(BUILD)/floorplan/inputs.sha
 
 place: $(BUILD)/place/rrc.odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rrc.odb $(SDC_FUNC) $(PLACE_SCRIPTS) $(PLACE_HOOKS) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/rrc.odb $(SDC_READ) $(PLACE_SCRIPTS) $(PLACE_HOOKS) FORCE
 	$(stamp)
 
 $(BUILD)/place/rrc.odb: $(BUILD)/place/inputs.sha
