@@ -1,6 +1,10 @@
 include = "signoff/rrc.limits.toml"
 design = "design.json"
 
+# the sdc audit of a mode took 41 minutes alone on the measuring host and up to an hour in a whole run,
+# so every time-out is four times its default to cover a host three times as slow
+patience = 4
+
 [files]
 synth = "build/rrc/synth/rrc.v"
 def = "build/rrc/final/rrc.def"
@@ -65,3 +69,10 @@ reason = "event bits [58:56] are specified as zero, and bit 63 is the top bit of
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and both pairs get the same response"
+
+# NDR_ORPHANS passes bit 19 only after more than 524,288 counts, so this run is too long for the gate-level runs
+[[extra_bench]]
+top = "rrc_tb"
+files = ["tb/rrc_tb_pkg.sv", "tb/rrc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=ndr_count"]

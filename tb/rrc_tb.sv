@@ -469,6 +469,7 @@ module rrc_tb;
     `include "rrc_tb_runs_control.svh"
     `include "rrc_tb_runs_pipeline.svh"
     `include "rrc_tb_runs_tracker.svh"
+    `include "rrc_tb_runs_counts.svh"
   endclass
 
   initial begin
@@ -508,6 +509,7 @@ module rrc_tb;
       "registers": bench::run_registers();
       "backpressure": bench::run_backpressure();
       "cases": bench::run_cases();
+      "ndr_count": bench::run_ndr_count();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::note($sformatf("%0d events checked for latency, the largest without stalls %0d cycles", latency_checked, latency_max));

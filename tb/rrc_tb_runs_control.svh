@@ -468,6 +468,9 @@
                                                    C_READS, C_UNCHECKED});
     chain_in_last_entries();
     expired_entries();
+    displaced_signatures();
+    expiry_inside_chains();
+    shadow_every_set();
   endtask
 
   static task set_ready(input logic value);

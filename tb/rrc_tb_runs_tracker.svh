@@ -237,3 +237,145 @@
     expect_count(where, C_MISMATCHES, 2);
     expect_others_zero(where, '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_WRITES_EXPIRED, C_READS, C_MISMATCHES});
   endtask
+
+  // A read inserted between two drains of its line may return the older value, which the block
+  // then holds only as the displaced signature of the newer entry. The newer writes take entries
+  // 8 to 15 in the first round, and entries 0 to 7 in the second, which frees the entries that
+  // drained first. The later drains of other lines must leave each displaced signature alone.
+  static task displaced_signatures();
+    int edge_number;
+    string where;
+    where = "displaced signatures";
+    all_resets();
+    lock_both();
+    snapshot_all();
+
+    // first values
+    for (int k = 0; k < 8; k++) put_memwr(16'h3a00 + 16'(k), {32'h1a00_0000 + 32'(k), 8'(8'h48 + 8 * k)}, 32'h3a00 + 32'(k));
+    flush(M2S, edge_number);
+    for (int k = 0; k < 8; k++) put_ndr(16'h3a00 + 16'(k));
+    flush(S2M, edge_number);
+
+    // read, then overwrite
+    for (int k = 0; k < 8; k++) put_memrd(16'h3b00 + 16'(k), {32'h1a00_0000 + 32'(k), 8'(8'h48 + 8 * k)});
+    flush(M2S, edge_number);
+    for (int k = 0; k < 8; k++) put_memwr(16'h3a10 + 16'(k), {32'h1a00_0000 + 32'(k), 8'(8'h48 + 8 * k)}, 32'h3a10 + 32'(k));
+    flush(M2S, edge_number);
+    for (int k = 0; k < 8; k++) put_ndr(16'h3a10 + 16'(k));
+    flush(S2M, edge_number);
+    for (int k = 0; k < 8; k++) put_drs(16'h3b00 + 16'(k), 32'h3a00 + 32'(k));
+    flush(S2M, edge_number);
+
+    // overwrite in flight, then read
+    for (int k = 0; k < 8; k++) put_memwr(16'h3a20 + 16'(k), {32'h1a00_0000 + 32'(k), 8'(8'h48 + 8 * k)}, 32'h3a20 + 32'(k));
+    flush(M2S, edge_number);
+    for (int k = 0; k < 8; k++) put_memrd(16'h3b10 + 16'(k), {32'h1a00_0000 + 32'(k), 8'(8'h48 + 8 * k)});
+    flush(M2S, edge_number);
+    for (int k = 0; k < 8; k++) put_ndr(16'h3a20 + 16'(k));
+    flush(S2M, edge_number);
+    for (int k = 0; k < 8; k++) put_drs(16'h3b10 + 16'(k), 32'h3a10 + 32'(k));
+    flush(S2M, edge_number);
+
+    check_events(where);
+    read_counters();
+    expect_count(where, C_WRITES, 24);
+    expect_count(where, C_NDR_MATCHED, 24);
+    expect_count(where, C_READS, 16);
+    expect_count(where, C_RETURNS_MATCHED, 16);
+    expect_others_zero(where, '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_READS, C_RETURNS_MATCHED});
+  endtask
+
+  // Three lines each hold an older write Q, a write P and a younger write S, and only S gets an
+  // NDR. Whatever the order of the two expiries, S must drain once Q and P are gone. The fillers
+  // drain in the order 9, 3, 10, 1, 12, 2, 8, 0, 15, so that Q and P take entries 9 and 3, 10 and 1,
+  // 12 and 2, and S takes entries 8, 0 and 15. With WRITE_TIMEOUT = 0 up to then the sweep timer
+  // starts with the first Q and S is tracked between two rounds, so that P expires first and hands
+  // Q to S as its predecessor.
+  static task expiry_inside_chains();
+    int edge_number;
+    int written;
+    int order [16];
+    string where;
+    where = "expiry inside line chains";
+    all_resets();
+    reg_write(A_WRITE_TIMEOUT, 32'h0);
+    lock_both();
+    snapshot_all();
+    order = '{9, 3, 10, 1, 12, 2, 8, 0, 15, 4, 5, 6, 7, 11, 13, 14};
+
+    // fillers in a chosen drain order
+    for (int k = 0; k < WB_ENTRIES; k++) put_memwr(16'h3c00 + 16'(k), {32'h1e00_0000 + 32'(k), 8'(8'h90 + k)}, 32'h3c00 + 32'(k));
+    flush(M2S, edge_number);
+    for (int k = 0; k < 9; k++) begin
+      put_ndr(16'h3c00 + 16'(order[k]));
+      flush(S2M, edge_number);
+    end
+    for (int k = 9; k < WB_ENTRIES; k++) put_ndr(16'h3c00 + 16'(order[k]));
+    flush(S2M, edge_number);
+    reg_write(A_WRITE_TIMEOUT, 32'h1);
+
+    // Q and P, then S of each line
+    for (int j = 0; j < 3; j++) begin
+      put_memwr(16'h3c20 + 16'(j), {32'h1f00_0000 + 32'(j), 8'(8'hc0 + 8 * j)}, 32'h3c20 + 32'(j));
+      put_memwr(16'h3c30 + 16'(j), {32'h1f00_0000 + 32'(j), 8'(8'hc0 + 8 * j)}, 32'h3c30 + 32'(j));
+    end
+    send_slots(M2S, written);
+
+    // S comes more than 312 cycles after P, so it cannot expire before P and Q have expired
+    wait_until_edge(written + 360);
+    for (int j = 0; j < 3; j++) put_memwr(16'h3c40 + 16'(j), {32'h1f00_0000 + 32'(j), 8'(8'hc0 + 8 * j)}, 32'h3c40 + 32'(j));
+    flush(M2S, edge_number);
+    for (int j = 0; j < 3; j++) put_ndr(16'h3c40 + 16'(j));
+    flush(S2M, edge_number);
+
+    // past the last expiry that S could have had
+    wait_until_edge(written + 1000);
+    for (int j = 0; j < 3; j++) put_memrd(16'h3d00 + 16'(j), {32'h1f00_0000 + 32'(j), 8'(8'hc0 + 8 * j)});
+    flush(M2S, edge_number);
+    for (int j = 0; j < 3; j++) begin
+      put_drs(16'h3d00 + 16'(j), 32'h3cf0 + 32'(j));
+      flush(S2M, edge_number);
+      expect_event(K_MISMATCH, S2M, 16'h3d00 + 16'(j), {32'h1f00_0000 + 32'(j), 8'(8'hc0 + 8 * j)}, edge_number, 1'b0,
+                   signature(payload_of(32'h3cf0 + 32'(j))), signature(payload_of(32'h3c40 + 32'(j))));
+    end
+    check_events(where);
+    read_counters();
+    expect_count(where, C_WRITES, WB_ENTRIES + 9);
+    expect_count(where, C_NDR_MATCHED, WB_ENTRIES + 3);
+    expect_count(where, C_WRITES_EXPIRED, 6);
+    expect_count(where, C_READS, 3);
+    expect_count(where, C_MISMATCHES, 3);
+    expect_others_zero(where, '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_WRITES_EXPIRED, C_READS, C_MISMATCHES});
+  endtask
+
+  // One known line in each of the 256 shadow sets, read after its drain and returned wrong, must
+  // raise a MISMATCH against its own signature. The lines go sixteen at a time, and each batch
+  // frees the entries of the one before, before its reads are inserted.
+  static task shadow_every_set();
+    int edge_number;
+    string where;
+    where = "shadow table, every set";
+    all_resets();
+    lock_both();
+    snapshot_all();
+    for (int b = 0; b < 16; b++) begin
+      for (int k = 0; k < 16; k++) put_memwr(16'h4000 + 16'(16 * b + k), {32'h1c00_0000 + 32'(16 * b + k), 8'(16 * b + k)}, 32'h4000 + 32'(16 * b + k));
+      flush(M2S, edge_number);
+      for (int k = 0; k < 16; k++) put_ndr(16'h4000 + 16'(16 * b + k));
+      flush(S2M, edge_number);
+      for (int k = 0; k < 16; k++) put_memrd(tag_in_set(8'(16 * b + k), 8'h51), {32'h1c00_0000 + 32'(16 * b + k), 8'(16 * b + k)});
+      flush(M2S, edge_number);
+      for (int k = 0; k < 16; k++) put_drs(tag_in_set(8'(16 * b + k), 8'h51), 32'h4f00 + 32'(16 * b + k));
+      flush(S2M, edge_number);
+      for (int k = 0; k < 16; k++)
+        expect_event(K_MISMATCH, S2M, tag_in_set(8'(16 * b + k), 8'h51), {32'h1c00_0000 + 32'(16 * b + k), 8'(16 * b + k)}, -1, 1'b0,
+                     signature(payload_of(32'h4f00 + 32'(16 * b + k))), signature(payload_of(32'h4000 + 32'(16 * b + k))));
+      check_events($sformatf("%s, sets 0x%02h to 0x%02h", where, 16 * b, 16 * b + 15));
+    end
+    read_counters();
+    expect_count(where, C_WRITES, 256);
+    expect_count(where, C_NDR_MATCHED, 256);
+    expect_count(where, C_READS, 256);
+    expect_count(where, C_MISMATCHES, 256);
+    expect_others_zero(where, '{C_M2S_FLITS, C_S2M_FLITS, C_WRITES, C_NDR_MATCHED, C_READS, C_MISMATCHES});
+  endtask

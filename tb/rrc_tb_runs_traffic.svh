@@ -581,6 +581,7 @@
     check_events("aged returns");
     check_log("errors");
     return_against_sweep();
+    aborted_return();
   endtask
 
   // races run
