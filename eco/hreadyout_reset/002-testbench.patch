@@ -11,7 +11,7 @@ index 97c5298..f614910 100644
        "+test=registers",
        "+test=backpressure",
 diff --git a/tb/rrc_tb.sv b/tb/rrc_tb.sv
-index 06141f7..3acb298 100644
+index 8c8a0f2..abc4d58 100644
 --- a/tb/rrc_tb.sv
 +++ b/tb/rrc_tb.sv
 @@ -205,6 +205,25 @@ module rrc_tb;
@@ -91,7 +91,7 @@ index 06141f7..3acb298 100644
    int ahb_waits = 0;
    bit ahb_busy = 1'b0;
    logic [31:0] counter_base [NUM_COUNTERS];
-@@ -504,6 +543,7 @@ module rrc_tb;
+@@ -505,6 +544,7 @@ module rrc_tb;
        "errors": bench::run_errors();
        "races": bench::run_races();
        "resets": bench::run_resets();
@@ -120,7 +120,7 @@ index 574ec3c..92cb081 100644
    endtask
  
 diff --git a/tb/rrc_tb_runs_control.svh b/tb/rrc_tb_runs_control.svh
-index 8bb4936..0e2cebc 100644
+index eee7d23..33b4ab3 100644
 --- a/tb/rrc_tb_runs_control.svh
 +++ b/tb/rrc_tb_runs_control.svh
 @@ -34,6 +34,157 @@
