@@ -411,3 +411,70 @@ ECO's record (run 012) measures the result.
      - medium
      - Both were run on the ECO's database before its release run.
      - sign-off crossings and timing
+
+Mutant survivors of release 1.1
+===============================
+
+Release 1.1 met the mutant bars with one survivor of the all-module draw and
+five of the control draw, and the message model had two survivors of its own.
+Each was traced through the RTL or the model before a test was written. Four
+of the RTL survivors and both of the model's now fail a test (run record 013).
+For the other two RTL survivors no test written from the interface page can
+tell the mutant from the design, and two findings concern the specification
+and the bench's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``message_open`` of the S2M parser never set (``flit_good`` stuck at
+       0). An aborted DRS body then leaves ``check_armed`` set until the next
+       DRS header clears it, and no body can arrive first. When a beat is
+       lost in the two cycles of the lookup, the check is armed, issues one
+       shadow read and never starts. The only effect at the ports is a drain
+       or purge that slips by a cycle or two, which the interface page leaves
+       free (a drain within 16 cycles).
+     - low
+     - None in this release. The abort of an open message changes only
+       timing that the specification leaves free, so no test from the
+       interface page can require it. A later RTL change can simplify it.
+     - none (miss, record 013); the ``errors`` run checks that an aborted
+       matched DRS is dropped without a count
+   * - V2
+     - ``lookup_wait`` loaded from the DRS header alone (``lookup_valid``
+       stuck at 1 in ``!lookup_valid``). ``lookup_valid`` follows the header
+       by exactly two cycles, so the two differ only in the cycle after an
+       abort during the lookup, where the flop's own update, the abort term
+       and the body release all ignore it (the S2M parser releases at most
+       once in four beats).
+     - low
+     - None in this release. The term is redundant and a candidate for
+       removal in a later RTL change. The equivalence checker did not decide
+       the mutant against the RTL (no relation found for 1,950 registers), so
+       the argument rests on the trace.
+     - none (miss, record 013)
+   * - V3
+     - A write tag used again while a write of that tag is outstanding. An
+       NDR completes the oldest tracked write of its tag, so when NDRs of one
+       tag come out of MemWr order, or the older write was not tracked or has
+       expired, a younger write drains before it reaches memory and a later
+       read that returns the memory value is raised as a MISMATCH. Found by
+       the message model's tag-reuse mode.
+     - medium
+     - The interface page states the limit under the write buffer.
+     - message model, reuse mode
+   * - V4
+     - The counter survivor shows only after 524,288 NDR orphans, over half
+       a million core cycles. In the bench it would add over 15 minutes to
+       each gate-level run.
+     - low
+     - The test is a run of its own (``ndr_count``) in an extra bench that
+       the coverage and mutant checks run. Gate-level runs do not run it, and
+       the release bars count only the design's own bench.
+     - ``ndr_count`` run (RTL only)

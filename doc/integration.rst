@@ -941,10 +941,13 @@ What was not checked
 - In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
   hold data without a reset, so it has no defined value in functional
   operation, and it is not checked there.
-- Sign-off's mutants check catches 29 of the 30 mutants of the all-module
-  draw (bar 85%) and 15 of the 20 of the control draw (bar 70%), and proved
-  one more of the all-module draw and two more of the control draw equivalent
-  (r3). The six survivors are listed in its report.
+- Sign-off's mutants check of release 1.0's configuration catches 30 of the
+  30 mutants of the all-module draw (bar 85%) and 18 of the 20 of the
+  control draw (bar 70%), and proved one more of the all-module draw and two
+  more of the control draw equivalent (r4). The counter mutant is caught by
+  the ``ndr_count`` run of the extra bench, which the release bars leave
+  out. The two survivors of the control draw change nothing that a test
+  from the interface page can see (design review V1 and V2).
 - The two-state gate-level runs of ``make gatesim`` use one random start.
   Sign-off's own gate-level runs use three and all ones.
 - The IR drop is static, fed at the 13 M7 block pins of each rail.

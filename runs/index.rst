@@ -199,3 +199,29 @@ area reported by the stage. Records of the runs are beside this file.
      - 95,211 after routing, 0 cells changed, 5 nets rerouted
      - 14,463 cells, die 37,507
      - 012
+   * - r4
+     - 6bcd445
+     - release run of 1.2: release 1.0 whole sign-off PASS (mutants 30 of
+       30, 18 of 20), every project script passes on both databases; the
+       ECO's sign-off FAIL on mutants only, compiler killed for lack of
+       memory while r4e ran beside it
+     - +38.8 (sign-off, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 95,211 after routing, layout byte-identical to r3
+     - 14,463 cells, die 37,507
+     - 013
+   * - r4e
+     - 6bcd445
+     - sign-off of the ECO beside r4, on a copy of r4's release 1.0
+       database: FAIL on mutants only (same memory kill), 28 checks passed
+     - +38.8 (sign-off, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 0 cells changed, 5 nets rerouted
+     - 14,463 cells, die 37,507
+     - 013
