@@ -3,6 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+# sign-off at -j 4, as make signoff runs it: at -j 8 it builds the mutant benches of the design's bench
+# and of the extra bench at once, and the compiler was killed for lack of memory on a 47 GB host
+signoff_jobs=${SIGNOFF_JOBS:-4}
 build=build/rrc
 out=build/ci
 mkdir -p "$out"
@@ -25,7 +28,7 @@ step() {
 
 step "reference model tests" python3 -m pytest -q tests
 step "sign-off: lock, design, bench, coverage, mutants" \
-  signoff run signoff/rrc.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff"
+  signoff run signoff/rrc.toml --only lock,design,bench,coverage,mutants -j "$signoff_jobs" --out "$out/signoff"
 step "flow through placement" timeout 1200 make place BUILD=$build THREADS="$threads"
 step "equivalence of the placed netlist" timeout 1800 make equiv BUILD=$build THREADS="$threads"
 step "sign-off: early, on the placed layout" \
