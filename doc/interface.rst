@@ -1,6 +1,6 @@
-=========================================
+============================================
 rrc: ports, registers and observed behaviour
-=========================================
+============================================
 
 The read-return correlator (``rrc``) watches both directions of one x4 CXL.mem
 link. It checks every read return (DRS) against the data last written to the

@@ -1,6 +1,6 @@
-==========================================================
-013: Tests for the surviving mutants and release run r4 (1.2)
-==========================================================
+=====================================================================
+013: Tests for the surviving mutants and release runs r4 and r5 (1.2)
+=====================================================================
 
 Release 1.1 met the mutant bars with survivors left in both draws, and the
 message model had two survivors of its own. On a host about three times
@@ -240,8 +240,8 @@ structure headers (the records compared with those stamps left out).
 The ECO's sign-off failed on one check. To gain time, a second sign-off of
 the ECO (r4e, ``make eco-signoff`` in another clone of the same commit, on a
 copy of r4's release 1.0 database) was started beside r4. Both runs compiled
-the ECO's mutant bench at the same time, which takes about 19 GB each, and
-the compiler was killed in both:
+the ECO's mutant bench at the same time (one compile of that bench alone
+reached 28.6 GB in r5), and the compiler was killed in both:
 
 .. code-block:: text
 
@@ -250,7 +250,73 @@ the compiler was killed in both:
    SIGNOFF FAIL rrc_eco (not signed off): 28 passed; failed: mutants
 
 Every other check of the ECO passed in both runs, and its record check
-compared 24 of 24 figures. The ECO's sign-off must be run again alone, with
-no other sign-off on the machine, before release 1.2. The audit of the
+compared 24 of 24 figures. The ECO's sign-off had to be run again alone,
+with no other sign-off on the machine (run r5). The audit of the
 functional mode in r4 took about 41 minutes beside the rest of the run, inside the
 new 240-minute time-out.
+
+Run r5
+======
+
+r5 is ``make gds views`` and then ``make eco-signoff ECO=hreadyout_reset``
+from a clean clone of commit ddae83a with an empty build folder, on 8
+threads with the sign-off command at ``-j 4`` and nothing else on the
+machine once the ECO's sign-off had started (a CI rehearsal started
+beside it was stopped at once). Commit ddae83a differs from 6bcd445 only in
+the README, this record and the CI script. The flow to GDS and views took
+4 minutes, the ECO with its views 2.5 minutes, the ECO's sign-off 87 minutes
+and the project scripts 27 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5195 s
+           note: survivor 17 (all): rtl/rrc_counters.sv:57: bit 19 of the value after 'counters[n] <= '0;' stuck at 0, ...
+           note: survivor 93 (control): rtl/rrc_flit_parser.sv:478: u_parser_s2m.flit_good stuck at 0 in ...
+           note: survivor 95 (control): rtl/rrc_tracker.sv:270: u_tracker.u_req_table.lookup_valid stuck at 1 in ...
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rrc_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Mutants were caught 29 of 30 over all modules and 18 of 20 in control
+logic. Under ``--release`` only the design's own bench counts, so the
+counter mutant 17, which the ``ndr_count`` run of the extra bench catches
+(r4), stands as a survivor; 93 and 95 are the two invisible mutants above.
+Coverage was 99.4% of lines and 98.0% of branches, setup +38.8 ps at SS,
+hold +14.5 ps at FF and +28.6 ps at SS, power 44.893 mW and IR drop 5.1 mV,
+the figures of r3 and r4.
+
+Every project script passed on the ECO's database: targets 26 of 26,
+views-check, exceptions (752 endpoints in func, 710 in shift), scan shift
+16 of 16 chains, the four-state reset checks of RTL and netlist, gatesim 22
+of 22 (the longest, two-state ``races``, 420 s), idle power 11.1%, and
+port-arcs of ``hresetn`` to ``hreadyout`` (setup +224.3 ps and hold +69.6 ps
+at SS, setup +292.9 ps and hold +31.1 ps at FF).
+
+No file of r3 or r4 is left on this machine, so r5's views were not compared
+byte by byte with theirs; its sign-off figures lie within the record check's
+bounds of runs/signoff.csv, and its slacks, power and project figures equal
+r4's. For a later comparison, the first 16 hex digits of the SHA-256 of the
+ECO's hand-off views in r5 (the GDS carries date stamps and is left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256, first 16 digits
+   * - final def
+     - 2fe826d105b287cb
+   * - netlist ``rrc.v``
+     - 4031cf4235ac8145
+   * - LEF
+     - abf64627e7632e28
+   * - Liberty slow, typical, fast
+     - c04a7a01abd9aaaf, 20f4aa2e62d8d432, 2e4e6fb6ce0272e3
+   * - SDC func, shift
+     - 081caa6b85c230d8, c15521b71a97738b
+   * - SPEF (one file, the same for the three corners)
+     - fcf88a1091a5171a
+
+Memory, sampled every 20 s during r5: one compile of the mutant bench took
+28.6 GB, and the machine's use peaked at 38.6 GB, with the sign-off command
+itself at 8.4 GB. A CI rehearsal at ``-j 8`` before r5 compiled the mutant
+benches of the design's bench and of the extra bench at once, and the
+compiler was killed again, so CI's function checks now run at ``-j 4``.

@@ -225,3 +225,16 @@ area reported by the stage. Records of the runs are beside this file.
      - 0 cells changed, 5 nets rerouted
      - 14,463 cells, die 37,507
      - 013
+   * - r5
+     - ddae83a
+     - release run of 1.2, the ECO alone: flow to GDS and views, the ECO,
+       its whole sign-off under the release bars PASS (mutants 29 of 30, 18
+       of 20), every project script passes on its database
+     - +38.8 (sign-off, SS)
+     - 0
+     - +14.5 (FF), +28.6 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 0 cells changed, 5 nets rerouted
+     - 14,463 cells, die 37,507
+     - 013
