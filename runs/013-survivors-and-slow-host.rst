@@ -320,3 +320,10 @@ Memory, sampled every 20 s during r5: one compile of the mutant bench took
 itself at 8.4 GB. A CI rehearsal at ``-j 8`` before r5 compiled the mutant
 benches of the design's bench and of the extra bench at once, and the
 compiler was killed again, so CI's function checks now run at ``-j 4``.
+
+After r5, ``make ci`` on a clean clone of commit ddae83a with an empty build
+folder and an empty HOME, alone on the machine, passed 6 of 6 steps in 67
+minutes: the sign-off's function checks took 61 minutes (mutants 3,665 s, the
+two bench builds one after the other), the flow through placement 37 s, the
+equivalence of the placed netlist 62 s and the early sign-off 233 s. Its
+largest process was one compile of 29.0 GB.
