@@ -239,6 +239,8 @@ targets: $(BUILD)/final/rrc.odb
 
 # the whole block from a clean build, then sign-off and the project's own targets
 SIGNOFF_JOBS ?= 4
+# port-to-port arcs timed on the layout, FROM:TO: hresetn sets hreadyout high without a clock edge
+PORT_ARCS := hresetn:hreadyout
 # --record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -248,6 +250,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for arc in $(PORT_ARCS); do $(MAKE) port-arcs ARC_FROM=$${arc%%:*} ARC_TO=$${arc##*:} || status=1; done; \
 	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco || status=1; done; \
 	exit $$status
 

@@ -90,6 +90,7 @@
       "+test=errors",
       "+test=races",
       "+test=resets",
+      "+test=hresetn",
       "+test=offset",
       "+test=registers",
       "+test=backpressure",

@@ -205,6 +205,25 @@ module rrc_tb;
     hwdata <= bus_hwdata;
   end
 
+  // hresetn dropped between edges of hclk
+  // The drop comes hresetn_drop_delay after the falling edge that follows a request made at a
+  // rising edge. The AHB outputs of that moment are kept for the run to judge.
+  bit hresetn_drop = 1'b0;
+  real hresetn_drop_delay = 0.0;
+  logic hreadyout_before_drop = 1'bx;
+  logic hresp_before_drop = 1'bx;
+
+  always @(negedge hclk) begin
+    if (hresetn_drop) begin
+      #(hresetn_drop_delay);
+      hreadyout_before_drop = hreadyout;
+      hresp_before_drop = hresp;
+      bus_hresetn = 1'b0;
+      hresetn = 1'b0;
+      hresetn_drop = 1'b0;
+    end
+  end
+
   // event port
   typedef struct {
     logic [63:0] data;
@@ -281,18 +300,37 @@ module rrc_tb;
   end
 
   // outputs in reset
-  // An output is checked from the rising edge that defines it on: the first with hresetn low, the
-  // second with core_rst_n low (the core reset is registered once). Resets change at falling edges,
-  // so the check at a falling edge sees what the last rising edge sampled.
+  // hreadyout must be high from the assertion of hresetn itself, with no clock edge. It is checked
+  // before the first hclk edge after power-up and 50 ps after every change of hresetn or
+  // hreadyout, which lets a netlist's gates settle. Every other output is checked from the rising
+  // edge that defines it on: the first with hresetn low, the second with core_rst_n low (the core
+  // reset is registered once). Resets change at falling edges unless dropped between edges, so
+  // the check at a falling edge sees what the last rising edge sampled.
   int hresetn_low_edges = 0;
   int core_rst_low_edges = 0;
+  real hresetn_fall_ns = 0.0;
 
   always @(posedge hclk) hresetn_low_edges <= hresetn ? 0 : hresetn_low_edges + 1;
   always @(posedge core_clk) core_rst_low_edges <= core_rst_n ? 0 : core_rst_low_edges + 1;
+  always @(negedge hresetn) hresetn_fall_ns = $realtime;
+
+  initial begin
+    #0.050;
+    if (hclk !== 1'b0 || hresetn !== 1'b0) bench::fail("power-up: hresetn is not low before the first hclk edge");
+    else if (hreadyout !== 1'b1)
+      bench::fail($sformatf("AHB outputs at power-up: hreadyout %b with hresetn low before the first hclk edge, expected 1", hreadyout));
+  end
+
+  always @(hresetn or hreadyout) begin
+    #0.050;
+    if (hresetn === 1'b0 && hreadyout !== 1'b1)
+      bench::fail($sformatf("AHB outputs in hresetn: hreadyout %b %0.3f ns after hresetn fell, expected 1 from the assertion",
+                            hreadyout, $realtime - hresetn_fall_ns));
+  end
 
   always @(negedge hclk) begin
-    if (hresetn_low_edges >= 1 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
-      bench::fail($sformatf("AHB outputs in hresetn: hreadyout %b hresp %b hrdata %h, expected 1 0 0", hreadyout, hresp, hrdata));
+    if (hresetn_low_edges >= 1 && (hresp !== 1'b0 || hrdata !== 32'h0))
+      bench::fail($sformatf("AHB outputs in hresetn: hresp %b hrdata %h, expected 0 0", hresp, hrdata));
   end
 
   always @(negedge core_clk) begin
@@ -303,6 +341,7 @@ module rrc_tb;
   // ahb master, counters and log
   logic [31:0] ahb_rdata = '0;
   bit ahb_error = 1'b0;
+  bit ahb_cut = 1'b0;
   int ahb_waits = 0;
   bit ahb_busy = 1'b0;
   logic [31:0] counter_base [NUM_COUNTERS];
@@ -505,6 +544,7 @@ module rrc_tb;
       "errors": bench::run_errors();
       "races": bench::run_races();
       "resets": bench::run_resets();
+      "hresetn": bench::run_hresetn();
       "offset": bench::run_offset();
       "registers": bench::run_registers();
       "backpressure": bench::run_backpressure();

@@ -1,4 +1,5 @@
   // one transfer: address phase, then the data phase until hreadyout
+  // A transfer that ends with hresetn low was cut by the reset, so its response is not judged.
   static task ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                            input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10,
                            input bit at_once = 1'b0);
@@ -33,7 +34,8 @@
     end
     ahb_rdata = hrdata;
     ahb_error = hresp;
-    if (hresp && !error_first) fail($sformatf("one-cycle ERROR response at 0x%03h", address));
+    ahb_cut = hresetn !== 1'b1;
+    if (hresp && !error_first && !ahb_cut) fail($sformatf("one-cycle ERROR response at 0x%03h", address));
     ahb_busy = 1'b0;
   endtask
 

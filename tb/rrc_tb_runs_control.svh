@@ -34,6 +34,157 @@
     endcase
   endtask
 
+  // hresetn falls between edges: after the given rising edges of hclk, delay ns after the next
+  // falling edge
+  static task hresetn_drop_after(input int edges, input real delay);
+    repeat (edges) @(posedge hclk);
+    hresetn_drop_delay = delay;
+    hresetn_drop = 1'b1;
+    while (hresetn_drop) @(posedge core_clk);
+  endtask
+
+  // Hold hresetn low and end the hold with transfers that must not be accepted. The SCRATCH write
+  // ends at the last edge with hresetn low, so that no later reset edge can hide it. The first
+  // access is in the first hclk cycle after the release.
+  static task hresetn_release(input string where, input int first_access, output logic [31:0] first_data);
+    if (hresetn !== 1'b0) fail($sformatf("%s: hresetn is not low", where));
+    repeat (12) @(posedge hclk);
+    ahb_transfer(1'b0, A_CONTROL, 32'h0);
+    ahb_transfer(1'b1, A_LOG_SELECT, 32'h2a);
+    ahb_transfer(1'b1, A_SCRATCH, 32'h5a5a_5a5a);
+    if (!ahb_cut) fail($sformatf("%s: a transfer in hresetn did not end in the reset", where));
+    bus_hresetn = 1'b1;
+    case (first_access)
+      0: begin
+        ahb_transfer(1'b0, A_ID, 32'h0, 3'd2, 2'b10, 1'b1);
+        if (ahb_error || ahb_waits != 0 || ahb_rdata !== ID_VALUE)
+          fail($sformatf("%s: first-cycle ID read gave 0x%08h, error %0d, %0d wait states", where, ahb_rdata, ahb_error, ahb_waits));
+      end
+      1: begin
+        ahb_transfer(1'b0, A_SCRATCH, 32'h0, 3'd2, 2'b10, 1'b1);
+        if (ahb_error || ahb_waits != 0 || ahb_rdata !== 32'h0)
+          fail($sformatf("%s: first-cycle SCRATCH read gave 0x%08h, error %0d, %0d wait states", where, ahb_rdata, ahb_error, ahb_waits));
+      end
+      2: begin
+        ahb_transfer(1'b1, A_SCRATCH, 32'hcafe_0002, 3'd2, 2'b10, 1'b1);
+        if (ahb_error || ahb_waits != 0)
+          fail($sformatf("%s: first-cycle SCRATCH write got error %0d, %0d wait states", where, ahb_error, ahb_waits));
+      end
+      3: begin
+        ahb_transfer(1'b0, A_CONTROL, 32'h0, 3'd2, 2'b10, 1'b1);
+        if (ahb_error || ahb_rdata !== 32'h3)
+          fail($sformatf("%s: first-cycle CONTROL read gave 0x%08h, error %0d", where, ahb_rdata, ahb_error));
+      end
+      4: begin
+        ahb_transfer(1'b1, A_READ_TIMEOUT, 32'h41, 3'd2, 2'b10, 1'b1);
+        if (ahb_error) fail($sformatf("%s: first-cycle READ_TIMEOUT write got ERROR", where));
+        reg_expect(A_READ_TIMEOUT, 32'h41, $sformatf("%s, first-cycle write", where));
+        reg_write(A_READ_TIMEOUT, 32'h40);
+      end
+      5: begin
+        ahb_transfer(1'b0, 12'h00c, 32'h0, 3'd2, 2'b10, 1'b1);
+        if (!ahb_error) fail($sformatf("%s: first-cycle read of unmapped 0x00c got OKAY, expected ERROR", where));
+      end
+      default: begin
+        ahb_transfer(1'b0, A_COUNTERS + 12'(4 * C_M2S_FLITS), 32'h0, 3'd2, 2'b10, 1'b1);
+        if (ahb_error) fail($sformatf("%s: first-cycle M2S_FLITS read got ERROR", where));
+      end
+    endcase
+    first_data = ahb_rdata;
+    reg_expect(A_SCRATCH, first_access == 2 ? 32'hcafe_0002 : 32'h0, $sformatf("%s, SCRATCH", where));
+    reg_expect(A_LOG_SELECT, 32'h15, $sformatf("%s, LOG_SELECT written in the reset", where));
+  endtask
+
+  // AHB reset alone in mid-traffic, with hresetn falling between edges of hclk. The module's
+  // outputs-in-reset check judges hreadyout from the fall on.
+  static task run_hresetn();
+    int plant;
+    logic [31:0] data;
+    logic [31:0] flits_before;
+    real delays [4];
+    watchdog_ns = 40000.0;
+    all_resets();
+    engine_setup_lines();
+    read_percent = 30;
+    write_percent = 12;
+    ndr_percent = 50;
+    max_outstanding = 64;
+    read_latency = 40;
+    read_latency_spread = 80;
+    snapshot_all();
+    start_streams(1'b1, 1'b1);
+    reg_write(A_LOG_SELECT, 32'h15);
+    wait_cycles(800);
+
+    // back-to-back transfers, four points of the hclk cycle
+    delays = '{0.4, 1.5, 2.6, 3.7};
+    for (int k = 0; k < 4; k++) begin
+      fork
+        for (int j = 0; j < 3; j++) begin
+          ahb_transfer(1'b0, A_COUNTERS + 12'(4 * C_S2M_FLITS), 32'h0);
+          ahb_transfer(1'b1, A_SCRATCH, 32'h1111_0000 + 32'(j));
+          ahb_transfer(1'b0, A_ID, 32'h0);
+        end
+        hresetn_drop_after(3 + 5 * k, delays[k]);
+      join
+      note($sformatf("hresetn, mid-traffic %0d: fell at %0.2f ns with hreadyout %b hresp %b", k, hresetn_fall_ns,
+                     hreadyout_before_drop, hresp_before_drop));
+      hresetn_release($sformatf("hresetn, mid-traffic %0d", k), k, data);
+    end
+
+    // a core register write in its wait states, which may or may not take effect
+    reg_read(A_COUNTERS + 12'(4 * C_M2S_FLITS), flits_before);
+    fork
+      ahb_transfer(1'b1, A_WRITE_TIMEOUT, 32'h44);
+      hresetn_drop_after(3, 1.3);
+    join
+    if (hreadyout_before_drop !== 1'b0 || hresp_before_drop !== 1'b0)
+      fail($sformatf("hresetn, wait state: hreadyout %b hresp %b when hresetn fell, expected a wait state", hreadyout_before_drop, hresp_before_drop));
+    hresetn_release("hresetn, wait state", 6, data);
+    if (data <= flits_before) fail("hresetn, wait state: M2S_FLITS did not keep counting");
+    reg_read(A_WRITE_TIMEOUT, data);
+    if (data !== 32'h40 && data !== 32'h44) fail($sformatf("hresetn, wait state: WRITE_TIMEOUT 0x%08h after an interrupted write", data));
+    reg_write(A_WRITE_TIMEOUT, 32'h40);
+
+    // the first and the second cycle of an ERROR response
+    fork
+      ahb_transfer(1'b0, 12'h00c, 32'h0);
+      hresetn_drop_after(1, 2.7);
+    join
+    if (hreadyout_before_drop !== 1'b0 || hresp_before_drop !== 1'b1)
+      fail($sformatf("hresetn, ERROR first cycle: hreadyout %b hresp %b when hresetn fell, expected 0 1", hreadyout_before_drop, hresp_before_drop));
+    hresetn_release("hresetn, ERROR first cycle", 5, data);
+    fork
+      ahb_transfer(1'b1, A_SCRATCH, 32'h0, 3'd0);
+      hresetn_drop_after(3, 0.8);
+    join
+    if (hreadyout_before_drop !== 1'b1 || hresp_before_drop !== 1'b1)
+      fail($sformatf("hresetn, ERROR second cycle: hreadyout %b hresp %b when hresetn fell, expected 1 1", hreadyout_before_drop, hresp_before_drop));
+    hresetn_release("hresetn, ERROR second cycle", 4, data);
+
+    reg_read(A_STATUS, data);
+    if (data !== 32'h1) fail($sformatf("hresetn: STATUS 0x%08h, the core must stay out of reset", data));
+    wait_cycles(300);
+    plant_mismatch(plant);
+    wait_cycles(200);
+    engine_messages[M2S] = 1'b0;
+    drain_engine(4000);
+    wait_cycles(400);
+    stop_streams();
+    check_events("hresetn");
+    read_counters();
+    expect_flits("hresetn");
+    check_engine_counters("hresetn", tally_planted, tally_planted);
+    expect_count("hresetn", C_M2S_SLIPS, 0);
+    expect_count("hresetn", C_S2M_SLIPS, 0);
+    expect_count("hresetn", C_M2S_CRC_ERRORS, 0);
+    expect_count("hresetn", C_S2M_CRC_ERRORS, 0);
+    expect_count("hresetn", C_M2S_FORMAT_ERRORS, 0);
+    expect_count("hresetn", C_S2M_FORMAT_ERRORS, 0);
+    print_counters("hresetn");
+    check_log("hresetn");
+  endtask
+
   static task run_resets();
     int plant;
     int slips;

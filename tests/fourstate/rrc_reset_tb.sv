@@ -133,6 +133,13 @@ module rrc_reset_tb;
 
   initial netlist = $test$plusargs("netlist");
 
+  // hreadyout is high from power-up, with hresetn low and before any hclk edge
+  initial begin
+    #1.0;
+    if (hclk !== 1'b0 || hresetn !== 1'b0) $error("power-up: hresetn is not low before the first hclk edge");
+    else if (hreadyout !== 1'b1) $error("power-up: hreadyout %b with hresetn low before the first hclk edge, expected 1", hreadyout);
+  end
+
   // checks at falling edges, from the defining edge on
   always @(negedge core_clk) begin
     if (core_low_edges >= 2) begin
@@ -202,6 +209,8 @@ module rrc_reset_tb;
     ahb_hold = 1'b1;
     @(negedge hclk);
     if (hreadyout !== 1'b0) $error("the CONTROL read had no wait state at %0.1f ns", $realtime);
+    #0.5;
+    if (hreadyout !== 1'b1) $error("hresetn: hreadyout %b 0.5 ns after hresetn fell in a wait state, expected 1", hreadyout);
     repeat (16) @(posedge hclk);
     ahb_hold = 1'b0;
 

@@ -1,1 +1,0 @@
-ARC_FROM=hresetn ARC_TO=hreadyout
