@@ -299,6 +299,19 @@ def main():
     table("By unit (mW; the last three columns split idle power)",
           ["unit", "workload", "idle", "idle %", "clock tree", "flops", "logic"], rows, out)
 
+    # by unit and level at full load, and the same in idle
+    def unit_level_key(name, cell):
+        return cell[3], ("not a level" if cell[1] is None else LEVELS[cell[1]])
+
+    for run, report in (("full load", workload), ("idle", idle)):
+        by_unit_level = sums(report, unit_level_key)
+        rows = []
+        for sub in sorted({sub for sub, _ in by_unit_level},
+                          key=lambda sub: -sum(v[3] for (s, _), v in by_unit_level.items() if s == sub)):
+            parts = [by_unit_level.get((sub, level), [0.0] * 4)[3] for level in LEVELS]
+            rows.append([sub, mw(sum(parts))] + [mw(value) for value in parts])
+        table(f"By unit and level, {run} (mW)", ["unit", "total"] + LEVELS, rows, out)
+
     # unit by clock, for the fifo sides
     by_unit_clock_idle = sums(idle, lambda name, cell: (cell[2], cell[0]))
     by_unit_clock_work = sums(workload, lambda name, cell: (cell[2], cell[0]))
