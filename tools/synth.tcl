@@ -25,7 +25,10 @@ set_register_policy keep
 set_keep_registers
 # written-out xor trees and adders are rebuilt as balanced trees
 set_design_rules -same_polarity -rebuild {parities adders chains}
-set_clock_gating -cells ICGx1_ASAP7_75t_SL
+# a register group with one enable takes one gate for up to 64 bits, with a small tree
+# behind it, in place of a gate for every eight: the tree up to the gates runs on every
+# edge, while the one behind a gate runs only when the gate is open
+set_clock_gating -cells ICGx1_ASAP7_75t_SL -max_bits 64
 
 read_rtl -top rrc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
