@@ -29,7 +29,10 @@ foreach {corner code} {slow SS typical TT fast FF} {
   dict set corner_liberty_files $corner $files
 }
 set liberty_files [dict get $corner_liberty_files slow]
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICGx*_ASAP7_75t_L DFFHQN*_SL SDF*_SL}
+# the DC clock gates load their clock pin with 6.4 fF against 2.4 fF for the others, and a leaf
+# gate's clock pin switches on every edge while the gate is mostly shut
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICGx*_ASAP7_75t_L DFFHQN*_SL SDF*_SL \
+  ICGx*DC_ASAP7_75t_SL}
 set slvt_share_limit 32
 
 # floorplan: outline frozen with the rtl
