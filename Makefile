@@ -237,7 +237,8 @@ targets: $(BUILD)/final/rrc.odb
 	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv \
 	  --spares $(BUILD)/place/spares.rpt --taken $(wildcard $(BUILD)/route/changes.rpt)
 
-# the whole block from a clean build, then sign-off and the project's own targets
+# the whole block from a clean build, then sign-off and the project's own targets. With nothing
+# pending the sign-off applies the release bars, except in a recording run.
 SIGNOFF_JOBS ?= 4
 # port-to-port arcs timed on the layout, FROM:TO: hresetn sets hreadyout high without a clock edge
 PORT_ARCS := hresetn:hreadyout
@@ -248,7 +249,9 @@ signoff:
 	rm -rf $(BUILD) $(BUILD)-eco
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) release= ;; \
+	  *) release=$$(grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending 2>/dev/null || echo --release) ;; esac; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$release || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	for arc in $(PORT_ARCS); do $(MAKE) port-arcs ARC_FROM=$${arc%%:*} ARC_TO=$${arc##*:} || status=1; done; \
 	for eco in $(ECOS); do $(MAKE) eco-signoff ECO=$$eco || status=1; done; \
