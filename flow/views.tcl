@@ -17,11 +17,12 @@ if {$view eq "lef"} {
   # fill, decap and taps carry no function, so the logical netlist leaves them out
   write_verilog -remove_cells [concat $fill_cells $tap_master] $out/rrc.v
 } elseif {$view in {func shift}} {
+  # the parasitics go in first, since the budgets take their reference register as the constraints are read
+  read_spef $::env(IN_DIR)/rrc.spef
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
   set_propagated_clock [all_clocks]
-  read_spef $::env(IN_DIR)/rrc.spef
   write_sdc $out/rrc_$view.sdc
 } else {
   # the timing model would count the input drivers into every arc, so it is

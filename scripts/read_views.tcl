@@ -104,10 +104,11 @@ if {$side eq "model"} {
   read_libraries $corner
   read_db $::env(IN_DIR)/rrc.odb
   set ::clock_tree_built 1
-  read_sdc $constraints_dir/func.sdc
+  # parasitics before the constraints, whose budgets take their reference register as they are read
   source $platform_dir/setRC.tcl
-  set_propagated_clock [all_clocks]
   read_spef $::env(IN_DIR)/rrc_$corner.spef
+  read_sdc $constraints_dir/func.sdc
+  set_propagated_clock [all_clocks]
 } elseif {$side eq "netlist"} {
   read_libraries $corner
   read_verilog $view_dir/rrc.v
