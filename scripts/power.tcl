@@ -15,7 +15,7 @@ read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)
 report_activity_annotation
 
 puts "power: groups"
-report_power
+report_power -digits 6
 puts "power: instances"
-report_power -instances [get_cells *]
+report_power -digits 6 -instances [get_cells *]
 puts "power: end"
