@@ -161,6 +161,14 @@ register-group gates (a FIFO entry, a write-buffer entry, a valid-bit group,
 a pipeline stage) placed among their flops. Clock wires are estimated on M5.
 SRAM clock pins hang on the register tree.
 
+A register-group gate serves up to 64 bits of one enable, and the tree
+builder puts buffers behind it where its flops need them. The tree above the
+group gates switches on every edge while most of them are shut at full load,
+so fewer and larger groups cost less than a gate for every eight bits, which
+is all that the gate cell drives alone. For the same reason the group gates
+are never the DC gate cells, whose clock pin is 6.4 fF against 2.4 fF
+(record 014).
+
 .. list-table::
    :header-rows: 1
 

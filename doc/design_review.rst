@@ -478,3 +478,48 @@ and the bench's reach.
        the coverage and mutant checks run. Gate-level runs do not run it, and
        the release bars count only the design's own bench.
      - ``ndr_count`` run (RTL only)
+
+Power recovery of release 1.3
+=============================
+
+Release 1.3 lowers full-load power with the function of 1.2. The first RTL
+change proposed for it loaded the shadow table's valid bits in groups of
+eight sets, as the request table's are, so that one clock gate would serve 32
+bits where one a set served four. It was reviewed from the requirements, the
+plan, the clocking page and the change alone, before any layout of it was
+judged. The review proved the new module equal to the old (register for
+register, and the synthesized netlist against the old RTL) and found that the
+change saved nothing. It was dropped, and release 1.3 changes no RTL beyond
+the ``hreadyout`` fix of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The grouped valid bits still get 256 clock gates of four bits. With
+       ``compare_line`` at 0x13, set 0x10 reloads its own bits, so synthesis
+       finds its real enable (the group's enable and ``compare_line[2:0]``
+       equal to 0), which is the old one a set. The request table differs,
+       because the sweep and the insert pairs change sets that the compare
+       does not name.
+     - medium
+     - The change was dropped. One explicit gate a group, with the valid
+       bits left out of inferred gating, gave 37 gates in place of 261 in a
+       synthesis of the module alone, and stays open (record 014).
+     - gate count of the synthesized netlist; record 014
+   * - P2
+     - A fault that also clears the purged way in the other seven sets of a
+       group of eight passes every bench run: drain lines 0x1110 and 0x2211
+       (sets 0x10 and 0x11, way 0), purge 0x2211, then check 0x1110, which
+       must hit. No run purges next to a valid entry of the same way in the
+       same group and then checks that entry.
+     - low
+     - None in the RTL, which has no such fault. The bench is locked for
+       this release, so the case is listed as a gap of the bench.
+     - none (gap, record 014)
