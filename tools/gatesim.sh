@@ -9,8 +9,9 @@ shift 2
 mkdir -p "$out_dir"
 out_dir=$(realpath "$out_dir")
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-# covers a host three times as slow as the one measured, where the longest run (two-state races) took 488 s
-limit=${GATESIM_TIMEOUT:-1500}
+# covers a host three times as slow as the one measured, where the longest run (two-state races) took
+# 1,020 s on the 1.3 layout
+limit=${GATESIM_TIMEOUT:-3100}
 
 if ! python3 scripts/power_models.py --kit "$kit/verilog/stdcell" --netlist "$netlist" --out "$out_dir" \
     > "$out_dir/models.log" 2>&1; then
