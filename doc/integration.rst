@@ -8,78 +8,47 @@ M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 ``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
 (``func``) and scan shift (``shift``).
 
-These notes describe release 1.1. Every figure in them comes from run r3,
-the release run of 1.1, and from its ECO part, which built and checked the
-database that 1.1 hands off. Run r3 is ``make signoff`` from a clean clone of
-commit 523fd04 with an empty build folder, on 8 threads with the sign-off
-command at ``-j 4``. It rebuilds release 1.0's routed database and signs it
-off, then applies the ECO ``hreadyout_reset`` to a copy of that database,
-signs the copy off with the ECO's own configuration under the release bars,
-and runs every project script on the copy (``make targets``, ``make
-views-check``, ``make exceptions``, ``make scan-shift``, ``make fourstate``,
-``make fourstate-netlist``, ``make gatesim``, ``make idle-power`` and ``make
-port-arcs``). The record of the run is 012, ECO hreadyout_reset and release
-run r3 (1.1).
+These notes describe release 1.3. Every figure in them comes from run r6,
+the release run of 1.3, unless another run is named with it. Run r6 is
+``make signoff`` from a clean clone of the release commit with an empty
+build folder, on 8 threads with the sign-off command at ``-j 4``. It builds
+the layout from the RTL, signs the final database off under the release
+bars, and runs every project script on that database (``make targets``,
+``make views-check``, ``make exceptions``, ``make scan-shift``, ``make
+fourstate``, ``make fourstate-netlist``, ``make gatesim``, ``make
+idle-power`` and ``make port-arcs``). Release 1.3 has no ECO part.
 
-The ECO's sign-off ended SIGNOFF PASS under the release bars, with 29
-checks passed and lock, antenna, rebuilt, levels and faults with nothing to
-judge. Its worst
-setup slack is +38.8 ps (``func``, SS) and its worst hold slack +14.5 ps (FF,
-both modes). What sign-off and the project's checks left out is listed under
-What was not checked.
+Sign-off under the release bars ended SIGNOFF PASS, with 28 checks passed
+and lock, frozen, antenna, rebuilt, levels and faults with nothing to judge.
+Its worst setup slack is
++51.8 ps (``func``, SS) and its worst hold slack +11.1 ps (FF, both modes).
+What sign-off and the project's checks left out is listed under What was not
+checked.
 
-Release 1.1
+Release 1.3
 ===========
 
-Release 1.0 (commit d182ae0) drove ``hreadyout`` high in reset only from the
-first rising edge of ``hclk`` with ``hresetn`` low. Release 1.1 makes the
-port the ready register ORed with the inverse of ``hresetn``, so that it is
-high from the fall of ``hresetn`` itself. The change is metal only and was
-made on release 1.0's routed database. The spare NAND2 ``spare_2_11_nand``,
-the spare nearest the ready register and the pin, takes the register's QN
-and the buffered ``hresetn`` and drives the output buffer of ``hreadyout``.
-No cell was added, removed, moved or resized, and five nets were routed
-again (r3, ``changes.rpt`` of the ECO's route stage and sign-off's frozen
-check):
+Releases 1.1 and 1.2 handed off release 1.0's routed database with one
+metal-only ECO, ``hreadyout_reset``, which holds ``hreadyout`` high from the
+fall of ``hresetn`` through a spare NAND2. Release 1.3 carries that change in
+its RTL. The top level drives the port as the ready register ORed with the
+inverse of ``hresetn``, so the arc from ``hresetn`` is synthesized logic that
+is placed and timed with the rest of the block. The ports behave as in 1.1
+and 1.2, and no other RTL was changed.
 
-.. list-table::
-   :header-rows: 1
+The layout is new, and its full-load standard-cell power is lower.
+Synthesis gives one clock gate to up to 64 register bits of one enable,
+where 1.2 split such registers at eight bits, so the block has 690 clock
+gates in place of 1,949. The layout also leaves out the DC clock-gate cells,
+whose clock pin is 6.4 fF against 2.4 fF for the others. At full load the
+standard cells take 14.28 mW at TT, against 16.40 mW in 1.2 (see Power).
+Record 014, full-load power on a new layout, gives each change and its
+figures.
 
-   * - Net
-     - Change
-   * - ``_004445_``
-     - the ready register's QN, gains the NAND2's first input
-   * - ``net6857``
-     - ``hresetn`` after its input buffer, gains the NAND2's second input
-   * - ``net7281``
-     - the register value from the inverter, loses the output buffer
-   * - ``hreadyout_in_reset``
-     - new, from the NAND2 to the output buffer
-   * - ``spare_2_11_low``
-     - the spare group's tie net, loses the NAND2's inputs
-
-The wiring of every other net is as released. Sign-off's frozen check found
-no change to the ports, pins, pin order, outline, placement, base layers or
-clock tree (r3), so the floorplan of the top and its clock balancing stay as
-they were for 1.0. The Liberty models, the netlists, the SPEF and the GDS are
-written again from the ECO's database and must be taken again.
-
-For the integrator, 1.1 changes the following:
-
-- ``hreadyout`` is no longer driven from a flop alone. Every other output
-  still is. The port has a combinational, negative-unate arc from
-  ``hresetn``, which the Liberty models of 1.1 carry and those of 1.0 do not.
-- The arc is timed by the AHB budgets, 1,800 ps in and 1,800 ps out of the
-  4,000 ps period. ``hresetn`` has no timing exception, and the chip must not
-  give it one. At the top the arc continues through the interconnect's
-  HREADY multiplexer into the ``hready`` input of every slave, and that path
-  must be timed in ``hclk``.
-- ``hresetn`` must come free of glitches from a flop of the chip's reset
-  synchronizer. It must also reset the bus master and the interconnect, or
-  be asserted synchronously to ``hclk``, and ``hclk`` must run while it is
-  low. A low pulse that no ``hclk`` edge samples resets nothing but raises
-  ``hreadyout`` for its length. Ports, registers and observed behaviour
-  (section Outputs in reset) gives these rules and their reasons.
+The outline, the pins, the supplies, the constraints and the port budgets
+are those of 1.2. The clock tree, the port timing and every view are new and
+must be taken again. Release 1.2's database, which is release 1.0's layout
+with the ECO, is rebuilt from its own commit ddae83a.
 
 Views
 =====
@@ -114,7 +83,7 @@ folder's ``views`` folder. None of them is kept in the repository.
      - the finish stage, one extraction for every corner
    * - ``rrc_func.sdc``, ``rrc_shift.sdc``
      - the block's own constraints of each mode, with the port budgets'
-       reference registers resolved at SS
+       reference registers resolved at SS once the parasitics are read
      - one session a mode
 
 The timing models are written from a copy of the constraints without
@@ -135,7 +104,7 @@ Notes on the timing model:
 - The model leaves out exceptions that name internal pins. ``core_rst_n``
   therefore carries setup and hold checks against ``fclk_m2s``, ``fclk_s2m``
   and ``hclk``, and ``m2s_rst_n`` and ``s2m_rst_n`` against ``core_clk``
-  (r3, ``make views-check``). These checks end at the first stage of a reset
+  (r6, ``make views-check``). These checks end at the first stage of a reset
   synchronizer, and the chip must cut them (``set_false_path`` from the reset
   port to the other clock). Each reset is timed against its own clock only.
   ``hresetn`` is checked against ``hclk`` alone and needs no such cut.
@@ -151,7 +120,7 @@ Pins
 ====
 
 Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
-(r3, ``rrc.lef``). Each clock sits in the middle of its bus.
+(r6, ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +191,7 @@ M8.
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
 a test chip of the block alone with a ring of 10.8 um, the router reached all
-467 signal pins with no check marker, with the block at (10.8, 10.8) um (r3,
+467 signal pins with no check marker, with the block at (10.8, 10.8) um (r6,
 ``make views-check``). Record 010, hand-off views and their readback, shows
 the router finding no access point when the origin is off that grid.
 
@@ -233,19 +202,20 @@ Each unit of the block has a clock gate at the root of its branch. The
 clock-tree stage places every unit gate at the median of its sinks and fixes
 it before the tree is built, so the root tree reaches only the unit gates and
 the flops that run on every edge. Of the 17,761 flops, 17,608 (99.1%) are
-behind a clock gate (r3, ``make targets``). Each lane of the two capture paths
+behind a clock gate (r6, ``make targets``). Each lane of the two capture paths
 has a gate of its own, whose enable comes from the pins through an OR of the
 lane's slot bits. The PHY's hold window therefore bounds the insertion delay
 of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
-at 67.4 to 90.0 ps on ``fclk_m2s`` and 73.8 to 94.9 ps on ``fclk_s2m``,
-earliest early to latest late arrival (r3, ``make targets``). The tree, its
-budgets and the bound are described in Clocks, resets and constraints
-(section Clock trees). The ECO left the clock tree as released.
+at 71.7 to 88.5 ps on ``fclk_m2s`` and 64.1 to 78.7 ps on ``fclk_s2m``,
+earliest early to latest late arrival (r6, ``make targets``). The block has
+690 clock gates, and none of them is a DC gate cell (r6, ``make targets`` and
+the final netlist). The tree, its budgets and the bound are described in
+Clocks, resets and constraints (section Clock trees).
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
-parasitics and the block's derates, and with no driver at the clock pin (r3,
+parasitics and the block's derates, and with no driver at the clock pin (r6,
 ``make views-check``). The mean is taken over each register's midpoint between
 early and late arrival, and it is the reference from which the AHB and event
 budgets count. The chip balances its launching and capturing registers to it.
@@ -262,39 +232,39 @@ budgets count. The chip balances its launching and capturing registers to it.
    * - ``core_clk``
      - 1,000 / 10,000
      - 15,105
-     - 250.5, 213.5, 289.6
-     - 192.1, 165.4, 219.9
-     - 161.5, 139.6, 187.2
+     - 267.5, 227.6, 307.5
+     - 206.9, 177.8, 235.6
+     - 174.9, 150.5, 198.2
    * - ``fclk_m2s``
      - 1,000 / 10,000
      - 1,273
-     - 112.6, 101.7, 125.9
-     - 87.5, 78.5, 97.2
-     - 74.2, 65.6, 83.1
+     - 107.2, 95.3, 118.9
+     - 83.2, 74.4, 92.5
+     - 70.3, 62.5, 78.5
    * - ``fclk_s2m``
      - 1,000 / 10,000
      - 1,273
-     - 109.3, 97.7, 124.2
-     - 85.3, 74.7, 97.3
-     - 72.4, 62.0, 83.1
+     - 99.5, 87.1, 111.8
+     - 77.6, 67.8, 87.3
+     - 66.3, 56.2, 75.1
    * - ``hclk``
      - 4,000 / 10,000
      - 110
-     - 89.7, 76.9, 101.8
-     - 68.5, 58.3, 78.3
-     - 57.3, 48.1, 65.9
+     - 104.1, 93.3, 114.8
+     - 79.3, 70.8, 87.7
+     - 66.0, 58.0, 73.3
 
-The project's own target check (``make targets``, r3) times the clocks with
+The project's own target check (``make targets``, r6) times the clocks with
 the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
-included. At SS its latest register midpoint is 277.9 ps for ``core_clk``,
-127.5 ps for ``fclk_m2s``, 137.8 ps for ``fclk_s2m`` and 110.5 ps for
+included. At SS its latest register midpoint is 296.9 ps for ``core_clk``,
+128.9 ps for ``fclk_m2s``, 123.7 ps for ``fclk_s2m`` and 123.8 ps for
 ``hclk``. Against the driver-free means above, the driver moves the mean
-register midpoint at SS by 10.9 ps on ``core_clk``, 17.7 ps on ``hclk`` and
-11.9 and 23.2 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 2.8 fF
-(``fclk_m2s``), 6.1 fF (``fclk_s2m``), 2.6 fF (``core_clk``) and 4.4 fF
+register midpoint at SS by 12.9 ps on ``core_clk``, 18.4 ps on ``hclk`` and
+19.7 and 21.8 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 5.1 fF
+(``fclk_m2s``), 5.7 fF (``fclk_s2m``), 3.1 fF (``core_clk``) and 4.6 fF
 (``hclk``) in ``rrc_slow.lib``.
 
-.. list-table:: Skew (r3, ``make targets``, SS)
+.. list-table:: Skew (r6, ``make targets``, SS)
    :header-rows: 1
 
    * - Figure
@@ -302,16 +272,16 @@ register midpoint at SS by 10.9 ps on ``core_clk``, 17.7 ps on ``hclk`` and
      - Measured
    * - ``core_clk`` skew over 15,105 registers
      - 80 ps
-     - 36.1 ps
+     - 37.3 ps
    * - capture skew within a lane, worst lane
      - 40 ps
-     - 4.3 ps (M2S lane 3)
+     - 3.3 ps (S2M lane 3)
    * - capture skew across a direction
      - 80 ps
-     - 4.3 ps (M2S), 5.7 ps (S2M)
+     - 3.7 ps (M2S), 6.2 ps (S2M)
    * - Gray pointer bit skew, worst pointer
      - 500 ps
-     - 57.8 ps (``u_fifo_m2s.u_sync_read_pointer``)
+     - 65.1 ps (``u_fifo_s2m.u_sync_read_pointer``)
 
 Port budgets
 ============
@@ -390,12 +360,12 @@ From ``hresetn`` to ``hreadyout``
 
 The path from ``hresetn`` to ``hreadyout`` takes both AHB budgets, so it has
 the 400 ps that they leave of the 4,000 ps period, less the uncertainty.
-``make port-arcs`` times it on the ECO's database with the block's own
+``make port-arcs`` times it on the final database with the block's own
 constraints, in each mode at SS and FF. In ``shift`` ``hresetn`` is held high
 by case analysis, so the arc is not timed there and ``hreadyout`` follows the
 ready register. The last row gives every path to ``hreadyout`` in ``shift``.
 
-.. list-table:: Worst slack to ``hreadyout`` (r3, ``make port-arcs``, ps)
+.. list-table:: Worst slack to ``hreadyout`` (r6, ``make port-arcs``, ps)
    :header-rows: 1
 
    * - Mode, paths
@@ -404,26 +374,27 @@ ready register. The last row gives every path to ``hreadyout`` in ``shift``.
      - Hold SS
      - Hold FF
    * - ``func``, from ``hresetn``
-     - +224.3
-     - +292.9
-     - +69.6
-     - +31.1
+     - +260.0
+     - +305.3
+     - +45.0
+     - +24.4
    * - ``shift``, from ``hresetn``
      - not timed
      - not timed
      - not timed
      - not timed
    * - ``shift``, every path (from the ready register)
-     - +5,785.9
-     - +5,876.2
-     - +128.4
-     - +61.4
+     - +5,778.1
+     - +5,872.3
+     - +139.7
+     - +68.0
 
 In ``func`` the worst path to ``hreadyout`` at both corners is the one from
 ``hresetn``. At SS it runs from the pin through the input buffer
-``input6857`` (37.6 ps), the NAND2 (39.8 ps) and the output buffer
-``output7281`` (42.9 ps), 123.2 ps from pin to pin with the constraints'
-driver on ``hresetn`` (r3, the port-arc setup report at SS).
+``input5291`` (18.3 ps), an inverter (9.8 ps), the OR2 that takes the ready
+register's value (32.3 ps) and the output buffer ``output5715`` (22.9 ps),
+87.7 ps from pin to pin with the constraints' driver on ``hresetn`` (r6, the
+port-arc setup report at SS).
 
 Readback
 ========
@@ -436,22 +407,32 @@ the common constraints (uncertainty, loads and derates), and times every port
 group against its own clock. A second session times the routed database with
 its extraction and the same driver-free constraints. In both, port delays
 count from the clock edge at the block's pin, so the comparison does not rest
-on the reference register. A difference over 3 ps, a port without a LEF pin,
-supplies off M7, a missing obstruction layer, a model whose voltage and
-temperature are not its corner's, or corners whose clock-to-output does not
-fall from SS to FF fails the check. It also routes the test chip above to
-every LEF pin, reads the GDS (one top cell of the LEF's size, no cell without
-layout but the SRAMs) and both netlists, and times the netlist view with the
-SPEF and ``rrc_func.sdc`` views against the routed database with the block's
-own constraints, worst setup and hold of each clock.
+on the reference register. The AHB group has rows of its own for the path
+from ``hresetn`` to ``hreadyout`` (input to output), and its input and output
+rows cover the paths that start or end at a register. A difference over
+3 ps, a port without a LEF pin, supplies off M7, a missing obstruction layer,
+a model whose voltage and temperature are not its corner's, or corners whose
+clock-to-output does not fall from SS to FF fails the check. It also routes
+the test chip above to every LEF pin, reads the GDS (one top cell of the
+LEF's size, no cell without layout but the SRAMs) and both netlists, and
+times the netlist view with the SPEF and ``rrc_func.sdc`` views against the
+routed database with the block's own constraints, worst setup and hold of
+each clock.
 
-In r3 the model and the routed database agree within 0.39 ps on every figure
+The budgets' reference register is picked when the constraints are read, so
+the constraint views and the routed side of the readback read the parasitics
+first and pick it from the loaded clock arrivals. Before 1.3 they read the
+constraints first and picked it from arrivals without parasitics.
+
+In r6 the model and the routed database agree within 0.42 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
-event stream at FF (273.23 against 272.84 ps). The budget slack below takes
+event stream at FF (290.40 against 289.98 ps). The budget slack below takes
 the port delays from their own reference (the clock pin for the forwarded
-buses, the mean arrival above for the others).
+buses, the mean arrival above for the others). The input and output delays
+of the path from ``hresetn`` to ``hreadyout`` both count from the mean
+arrival of ``hclk``, which cancels, so its slack is the one read from the pin.
 
-.. list-table:: Worst budget slack by port group, Liberty models (r3, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (r6, ps)
    :header-rows: 1
 
    * - Ports
@@ -461,108 +442,112 @@ buses, the mean arrival above for the others).
      - FF
    * - M2S bus and reset
      - input setup
-     - 291.1
-     - 371.0
-     - 412.1
+     - 337.6
+     - 403.0
+     - 436.6
    * - M2S bus and reset
      - input hold
-     - 92.1
-     - 98.2
-     - 99.2
+     - 97.7
+     - 102.2
+     - 103.7
    * - S2M bus and reset
      - input setup
-     - 316.0
-     - 387.3
-     - 424.5
+     - 322.4
+     - 390.8
+     - 426.3
    * - S2M bus and reset
      - input hold
-     - 95.0
-     - 99.0
-     - 100.2
-   * - AHB-Lite inputs (``hresetn`` to ``hreadyout``)
+     - 100.4
+     - 106.8
+     - 105.9
+   * - AHB-Lite inputs
      - input setup
-     - 162.0
-     - 219.0
-     - 251.1
+     - 1,528.0
+     - 1,723.9
+     - 1,830.6
    * - AHB-Lite inputs
      - input hold
-     - 43.4
-     - 27.5
-     - 16.3
-   * - AHB-Lite outputs (``hresetn`` to ``hreadyout``)
+     - 43.3
+     - 28.6
+     - 17.6
+   * - AHB-Lite outputs
      - output setup
-     - 341.4
-     - 356.1
-     - 365.6
-   * - AHB-Lite outputs (``hresetn`` to ``hreadyout``)
+     - 1,975.7
+     - 2,035.5
+     - 2,069.9
+   * - AHB-Lite outputs
      - output hold
-     - -2.3
-     - -9.8
-     - -15.3
+     - 78.3
+     - 52.9
+     - 37.5
+   * - ``hresetn`` to ``hreadyout``
+     - input to output setup
+     - 289.2
+     - 310.1
+     - 321.7
+   * - ``hresetn`` to ``hreadyout``
+     - input to output hold
+     - 62.3
+     - 44.1
+     - 34.1
    * - ``evt_ready``, ``core_rst_n``
      - input setup
-     - 121.6
-     - 241.4
-     - 305.5
+     - 153.9
+     - 259.1
+     - 315.6
    * - ``evt_ready``, ``core_rst_n``
      - input hold
-     - 105.1
-     - 72.7
-     - 50.4
+     - 80.0
+     - 55.2
+     - 38.5
    * - ``evt_valid``, ``evt_data``
      - output setup
-     - 349.5
-     - 419.6
-     - 458.3
+     - 340.9
+     - 414.8
+     - 454.6
    * - ``evt_valid``, ``evt_data``
      - output hold
-     - 75.4
-     - 50.0
-     - 33.8
+     - 85.2
+     - 56.5
+     - 39.2
 
-In 1.1 the worst AHB input setup and the worst AHB output figures are those
-of the path from ``hresetn`` to ``hreadyout``. The check moves a budget by
-the mean insertion delay of ``hclk`` once, which holds for a path that starts
-or ends at a register but not for this path, whose input and output delays
-both count from the mean arrival and cancel. The three rows marked with the
-arc are therefore not its slack against the budgets, and the negative output
-hold figures are not a violation. The arc's slack against the budgets is the
-``func`` row of ``make port-arcs`` above (setup +224.3 ps and hold +69.6 ps at
-SS). Read from the pin, the model gives it 251.69 ps of setup and 87.41 ps
-of hold slack at SS. The check reports only the worst path of each group, so
-r3 gives no separate figure for the register paths of the AHB ports. The
-readback was changed after r3 to give such a path rows of its own (record
-012).
+For the path from ``hresetn`` to ``hreadyout`` the readback and ``make
+port-arcs`` take different references. The readback counts both budgets from
+the clock edge at the pin. ``make port-arcs`` counts them from the reference
+register of the block's own constraints, which the launch reaches at its late
+arrival and the capture at its early arrival for setup (134.0 and 111.7 ps at
+SS), and the other way round for hold. The figures of ``make port-arcs`` are
+the lower ones at both corners.
 
-.. list-table:: Clock to output from the clock pin, late and early (r3, ps)
+.. list-table:: Clock to output from the clock pin, late and early (r6, ps)
    :header-rows: 1
 
    * - Ports
      - SS
      - TT
      - FF
-   * - AHB-Lite outputs, set by ``hresetn`` to ``hreadyout``
-     - 1,918.31, 95.41
-     - 1,882.45, 66.73
-     - 1,861.63, 49.94
+   * - AHB-Lite outputs, from their registers
+     - 298.41, 190.42
+     - 213.82, 140.26
+     - 166.16, 111.49
    * - ``evt_valid``, ``evt_data``
-     - 470.99, 333.85
-     - 342.55, 250.07
-     - 273.23, 203.32
+     - 496.64, 360.68
+     - 362.11, 271.40
+     - 290.40, 222.11
 
-The AHB row holds the input delay of ``hresetn`` (1,800 ps late and 0 early,
-counted from the ``hclk`` pin) and the arc's delay through the model.
+The path from ``hresetn`` to ``hreadyout`` has no clock to output. Its delay
+is the models' combinational arc.
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (for example ``core_clk`` setup +32.28 ps
-and hold +28.98 ps, r3). At TT the worst setup of ``core_clk``,
-``fclk_m2s`` and ``fclk_s2m`` is 0.79 to 0.80 ps higher from the views than
-on the routed database, and at FF 3.79 to 3.80 ps higher. The worst setup of
-``hclk`` and every hold figure are equal at both corners. ``rrc_func.sdc``
-carries the budgets' reference registers as resolved at SS, while at the
-other corners the block's constraints pick the register nearest that
-corner's mean, so the two sessions can differ there. The check allows 10 ps
-at TT and FF against 3 ps at SS.
+hold of every clock exactly at SS (for example ``core_clk`` setup +49.31 ps
+and hold +25.78 ps, r6). At TT the worst setup of every clock is 3.83 ps
+lower from the views than on the routed database, and at FF 6.91 ps lower.
+Hold is equal at both corners except on ``hclk``, where the views give
+1.15 ps less at TT and 0.10 ps less at FF. ``rrc_func.sdc`` carries the
+budgets' reference registers as resolved at SS, while at the other corners
+the block's constraints pick the register nearest that corner's mean, so the
+two sessions can differ there. The check allows 10 ps at TT and FF against
+3 ps at SS.
 
 The check was seen to fail on a bad input in record 010, hand-off views and
 their readback: a raised table in a copy of ``rrc_slow.lib`` and a copy of
@@ -598,8 +583,8 @@ Scan
 Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge
 of their clock while ``scan_en`` is high, with the four resets held high. The
 chains invert in places, because the kit's scan flops have an inverted output
-only. The ECO left the order and length of every chain as they were. Chain
-lengths are those of the final netlist (r3, ``make scan-shift``).
+only. Chain lengths are those of the final netlist (r6, ``make
+scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +609,7 @@ lengths are those of the final netlist (r3, ``make scan-shift``).
      - 1,365
 
 The 17,761 flops of the 16 chains shifted all-zero, a pattern and all-one in
-the scan shift simulation of the final netlist (r3, ``make scan-shift``, 16 of
+the scan shift simulation of the final netlist (r6, ``make scan-shift``, 16 of
 16 chains, 4,250 cycles at 100 MHz). In ``func`` ``scan_en`` must be low, and
 ``scan_in`` and ``scan_out`` carry nothing. With ``hresetn`` held high in
 shift, ``hreadyout`` follows the ready register.
@@ -674,24 +659,43 @@ A beat that reaches the pins in the three forwarded-clock cycles after
 
 Until the first ``hclk`` edge in reset, ``hresp`` and ``hrdata`` keep their
 last values beside a high ``hreadyout``, and the port follows the ready
-register again from the release. The rules of use for ``hresetn`` are those
-under Release 1.1, and Ports, registers and observed behaviour (section
-Outputs in reset) states them in full.
+register again from the release. The rules of use for ``hresetn`` are given
+below, and Ports, registers and observed behaviour (section Outputs in reset)
+states them in full.
 
-In r3 the four-state reset check found no control output unknown after reset
+In r6 the four-state reset check found no control output unknown after reset
 on the RTL and on the final netlist (``make fourstate``, ``make
-fourstate-netlist``, 917 core cycles with known controls), and both now check
+fourstate-netlist``, 917 core cycles with known controls), and both check
 ``hreadyout`` before the first ``hclk`` edge. The sign-off gate-level check
-passed all 22 of its items, the 11 bench runs (the new ``hresetn`` run
-included) on the synthesized and on the final netlist, each from three random
-starts and from all ones. ``make gatesim`` passed all 22 of its runs, the 11
-bench runs on the final netlist in the simulator, four-state and two-state.
+has 22 items, the 11 bench runs (the ``hresetn`` run included) on the
+synthesized and on the final netlist, each from three random starts and from
+all ones, and all 22 passed in r6. ``make gatesim`` passed all 22 of
+its runs, the 11 bench runs on the final netlist in the simulator, four-state
+and two-state (r6).
+
+``hresetn`` and ``hreadyout``
+-----------------------------
+
+``hreadyout`` is the one output that is not driven from a flop alone. Beside
+its arc from ``hclk`` through the ready register, it has a combinational,
+negative-unate arc from ``hresetn``, which the Liberty models carry. The arc
+is timed by the AHB budgets, 1,800 ps in and 1,800 ps out of the 4,000 ps
+period. ``hresetn`` has no timing exception, and the chip must not give it
+one. At the top the arc continues through the interconnect's HREADY
+multiplexer into the ``hready`` input of every slave, and that path must be
+timed in ``hclk``.
+
+``hresetn`` must come free of glitches from a flop of the chip's reset
+synchronizer. It must also reset the bus master and the interconnect, or be
+asserted synchronously to ``hclk``, and ``hclk`` must run while it is low. A
+low pulse that no ``hclk`` edge samples resets nothing but raises
+``hreadyout`` for its length.
 
 Power
 =====
 
 Power is reported at TT with the typical parasitics, from gate-level activity
-of the final netlist over 2 us of each bench run's steady state (r3, ``make
+of the final netlist over 2 us of each bench run's steady state (r6, ``make
 idle-power``). Full load is the sustained workload run (both directions at
 full rate), idle is idle flits only with AHB quiet.
 
@@ -702,56 +706,58 @@ full rate), idle is idle flits only with AHB quiet.
      - Full load (mW)
      - Idle (mW)
    * - sequential cells
-     - 4.330
-     - 0.459
+     - 4.337
+     - 0.460
    * - combinational cells
-     - 6.050
-     - 0.528
+     - 5.908
+     - 0.521
    * - clock network
-     - 6.070
-     - 0.830
+     - 4.037
+     - 0.801
    * - standard cells
-     - 16.400
-     - 1.820
+     - 14.282
+     - 1.782
    * - SRAMs (Liberty, typical view, an estimate)
-     - 19.400
+     - 19.353
      - 1.160
    * - standard-cell leakage, included above
-     - 0.24
-     - 0.27
+     - 0.23
+     - 0.26
    * - SRAM leakage (Liberty), included above
      - 1.16
      - 1.16
 
-Idle standard-cell power is 11.1% of full load, within the requirements' 15%.
+Idle standard-cell power is 12.5% of full load, within the requirements' 15%.
 The clock gating that brings it there is described in record 009, clock
-gating for idle power. Sign-off's own power check on the workload run gives
-44.89 mW in all at TT (r3), with the specified 1.5 mW per SRAM added to the
-SRAM views, of which 31.03 mW is in the SRAMs. Its method and window differ
-from the table's, so its total is not the sum of the table.
+gating for idle power, and the changes that lower the full-load figure of
+1.3 in record 014, full-load power on a new layout. Sign-off's own power
+check on the workload run gives 43.00 mW in all at TT (r6), with the
+specified 1.5 mW per SRAM added to the SRAM views, of which 31.03 mW is in
+the SRAMs. Its method and window differ from the table's, so its total is
+not the sum of the table.
 
 IR drop
 =======
 
 Sign-off's static IR drop at the workload's power, with 1.5 mW per SRAM and
-the supplies fed at the 13 M7 pins of each rail, is 0.73% on VDD and 0.69% on
-VSS (r3). The drops of the block and the chip's grid add, and the
-requirements' limit is 2% per rail, so 1.27% on VDD and 1.31% on VSS are left
-for the chip's grid down to the block's M7 pins. The figure rests on the SRAM
-estimate and is static only.
+the supplies fed at the 13 M7 pins of each rail, is 0.44% on VDD (3.07 mV)
+and 0.44% on VSS (3.08 mV) (r6). The drops of the block and the chip's grid
+add, and the requirements' limit is 2% per rail, so 1.56% on each rail is
+left for the chip's grid down to the block's M7 pins. The figure rests on the
+SRAM estimate and is static only.
 
 Timing exceptions
 =================
 
 Every exception of both modes is below, with its reason as written above it in
-the constraints. The endpoints were counted on the ECO's database by ``make
-exceptions`` (r3): for a path exception, the endpoints of the paths that it
+the constraints. The endpoints were counted on the final database by ``make
+exceptions`` (r6): for a path exception, the endpoints of the paths that it
 covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
-endpoints in ``func`` and 710 in ``shift``, 1,462 in all, which equals the
-count of sign-off's exceptions check (r3). The ECO added no exception, and
-``hresetn`` has none in ``func``.
+endpoints in ``func`` and 710 in ``shift``, 1,462 in all. Sign-off's
+exceptions check counts 35 exceptions over the same 1,462 endpoints (r6). ``hresetn`` has no exception in
+``func``.
 
 .. list-table::
    :header-rows: 1
@@ -766,20 +772,20 @@ count of sign-off's exceptions check (r3). The ECO added no exception, and
    * - ``set_case_analysis 0``
      - ``scan_en``
      -
-     - 19,710
+     - 18,451
      -
      - the block only shifts with ``scan_en`` high
    * - ``set_case_analysis 1``
      - ``scan_en``
      -
      -
-     - 19,710
+     - 18,451
      - the mode times only the shift through the chains
    * - ``set_case_analysis 1``
      - ``core_rst_n``, ``m2s_rst_n``, ``s2m_rst_n``, ``hresetn``
      -
      -
-     - 87
+     - 80
      - the resets must be high while the chains shift
    * - max delay 400, hold false
      - clock ``fclk_m2s``
@@ -909,31 +915,23 @@ What was not checked
 ====================
 
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (r3).
-- Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
-  violation. It left 46,450 markers in 13 rules that stock blocks also break,
-  which it does not judge (r3). The rest of the block was not checked by the
-  deck.
+  cells' pins and extracted no devices (r6).
+- Sign-off's DRC deck ran on 79 of the die's 392 windows and found
+  no violation. It left 42,638 markers in 13 rules that stock
+  blocks also break, which it does not judge (r6). The rest of the block was
+  not checked by the deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge (r3).
-- Sign-off's comparison of the final netlist with the patched RTL proves the
-  next state of 17,308 of the 17,764 registers. The other 456 rest on 64
-  random runs of 20,000 cycles, which found no difference (r3). Equivalence
-  with the patched RTL synthesized again proves all 17,764. Both hold
-  ``scan_en`` at 0 and leave ``scan_out`` out. Release 1.0's netlist was not
-  compared with the patched RTL, so no run showed that the comparison sees
-  the change.
+  judge (r6).
+- Sign-off's comparison of the final netlist with the RTL proves 53,994 of
+  its 54,250 compare points. The other 256, bits of the parsers' CRC
+  registers, rest on 20,000 random cycles, which found no difference (r6). The comparison holds ``scan_en`` at 0 and leaves
+  ``scan_out`` out.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
   chip-level design has read the views. Capture cycles of a scan test are
   timed in neither mode.
-- In the readback the path from ``hresetn`` to ``hreadyout`` sets the worst
-  AHB input setup and every AHB output figure, so r3 gives no separate
-  budget slack or clock to output for the register paths of the AHB ports.
-  The Liberty models carry those arcs, and sign-off timed them with the
-  block's own constraints.
 - No simulation with cell delays was run. The bench checks ``hreadyout``
   50 ps after every change of ``hresetn`` or ``hreadyout``, so a shorter
   glitch on the port would not be seen. A low pulse on ``hresetn`` that no
@@ -941,13 +939,16 @@ What was not checked
 - In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
   hold data without a reset, so it has no defined value in functional
   operation, and it is not checked there.
-- Sign-off's mutants check of release 1.0's configuration catches 30 of the
-  30 mutants of the all-module draw (bar 85%) and 18 of the 20 of the
-  control draw (bar 70%), and proved one more of the all-module draw and two
-  more of the control draw equivalent (r4). The counter mutant is caught by
-  the ``ndr_count`` run of the extra bench, which the release bars leave
-  out. The two survivors of the control draw change nothing that a test
-  from the interface page can see (design review V1 and V2).
+- Sign-off's mutants check under the release bars catches 29 of the 30
+  mutants of the all-module draw (bar 85%) and 18 of the 20 of the control
+  draw (bar 70%), and proved one more of the all-module draw and two more of
+  the control draw equivalent (r6). The survivor of the all-module draw is
+  the counter mutant, which the ``ndr_count`` run of the extra bench catches
+  but the release bars leave out. The two survivors of the control draw
+  change nothing that a test from the interface page can see (design review
+  V1 and V2). The bench also misses a purge that would clear the same way in
+  the other sets of a shadow valid-bit group, a fault the RTL does not have
+  (design review P2).
 - The two-state gate-level runs of ``make gatesim`` use one random start.
   Sign-off's own gate-level runs use three and all ones.
 - The IR drop is static, fed at the 13 M7 block pins of each rail.
@@ -958,9 +959,8 @@ ECO
 Changes made to the routed block as an ECO after a hand-off, with their own
 sign-off configuration and figures, are described in ECOs (the ECO page of
 these documents), together with the ECO stage that every build passes
-through and the spare groups that a metal-only change can use. The block
-carries 70 spare groups of eight cells. All 560 cells are fixed and in place
-in the final database of 1.1, and every one but ``spare_2_11_nand``, which
-the ECO took, is on its tie (r3, ``make targets``). ``make views`` and ``make
-views-check`` read the final stage's database, so they serve a block changed
-by an ECO alike.
+through and the spare groups that a metal-only change can use. Release 1.3
+applies no ECO. The block carries 70 spare groups of eight cells, and all 560
+cells are fixed, in place and on their ties in the final database (r6,
+``make targets``). ``make views`` and ``make views-check`` read the final
+stage's database, so they serve a block changed by an ECO alike.
