@@ -238,3 +238,78 @@ area reported by the stage. Records of the runs are beside this file.
      - 0 cells changed, 5 nets rerouted
      - 14,463 cells, die 37,507
      - 013
+   * - pw0
+     - 78772cf
+     - 1.3 baseline: the ``hreadyout`` fix in the RTL, settings of 1.2;
+       full-load standard-cell power 16.52 mW at TT (16.50 by 1.2's figure)
+     - +41.6 (flow, SS)
+     - 0
+     - +2.8 (flow, FF)
+     - 0
+     - 
+     - 68,296 synthesized
+     - 21,884 with macros
+     - 014
+   * - pw1
+     - f92ba26
+     - one clock gate for up to 64 bits of one enable: 690 leaf gates for
+       1,949; 14.70 mW by 1.2's figure
+     - +79.2 (flow, SS)
+     - 0
+     - +10.5 (flow, FF)
+     - 0
+     - 
+     - 65,794 synthesized
+     - 21,827 with macros
+     - 014
+   * - pw2
+     - f92ba26 and the shadow table's grouped valid bits, not committed
+     - dropped: 256 gates on the valid bits as before; 14.40 mW by 1.2's
+       figure, a placement's spread
+     - +126.6 (flow, SS)
+     - 0
+     - +12.8 (flow, FF)
+     - 0
+     - 
+     - 65,815 synthesized
+     - 21,764 with macros
+     - 014
+   * - pw3
+     - fc7d3c9
+     - pw1 and no DC clock-gate cells: 14.20 mW by 1.2's figure, 14.28 mW
+       by the groups of a six-digit report (646a64f)
+     - +49.3 (flow, SS)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - 
+     - 65,794 synthesized
+     - 21,651 with macros
+     - 014
+   * - rc6
+     - 030c43d, whose layout sources are those of 4ef18bf
+     - recording run of the sign-off checks that give the main figures
+       (``--record``, committed as runs/signoff.csv in 4ef18bf): bench,
+       size, placement, routing, power, slack, exceptions, constrained and
+       sdc pass
+     - +51.8 (sign-off, SS)
+     - 0
+     - +11.1 (FF), +29.1 (SS)
+     - 0
+     - 
+     - 65,785 synthesized
+     - 14,300 cells, die 37,507
+     - 014
+   * - r6
+     - 4ef18bf
+     - release run of 1.3: flow to GDS and views, whole sign-off under the release bars
+       PASS (28 passed; mutants 29 of 30, 18 of 20), every project script
+       passes; full-load standard-cell power 14.282 mW at TT
+     - +51.8 (sign-off, SS)
+     - 0
+     - +11.1 (FF), +29.1 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 94,755 after routing, 65,785 synthesized
+     - 14,300 cells, die 37,507
+     - 014
