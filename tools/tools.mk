@@ -46,6 +46,11 @@ bench:
 	  fi; \
 	done
 
+# the purge bench on the rtl, and on a copy whose purge clears its way in the whole valid-bit group
+.PHONY: purge-check
+purge-check:
+	bash tools/purge_check.sh $(BUILD)/purge_check
+
 # scan shift through the chains of the routed netlist
 .PHONY: scan-shift
 scan-shift: $(BUILD)/final/rrc.v $(BUILD)/place/scan_chains.rpt
