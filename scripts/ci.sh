@@ -29,6 +29,7 @@ step() {
 step "reference model tests" python3 -m pytest -q tests
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff run signoff/rrc.toml --only lock,design,bench,coverage,mutants -j "$signoff_jobs" --out "$out/signoff"
+step "purge bench on the rtl and on a faulted copy" make purge-check BUILD=$build
 step "flow through placement" timeout 1200 make place BUILD=$build THREADS="$threads"
 step "equivalence of the placed netlist" timeout 1800 make equiv BUILD=$build THREADS="$threads"
 step "sign-off: early, on the placed layout" \
