@@ -27,8 +27,9 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "figures"} {
   read_libraries $corner
   read_db $in/rrc.odb
   set ::clock_tree_built 1
-  read_constraints
+  # parasitics before the constraints, whose budgets take their reference register as they are read
   read_spef $in/rrc.spef
+  read_constraints
 
   set row [list $when $corner]
   foreach delay {max min} {
@@ -86,8 +87,9 @@ puts "eco: violations before repair: $failing"
 read_libraries $timing_corners
 read_db $in/rrc.odb
 set ::clock_tree_built 1
-read_constraints
+# parasitics before the constraints, whose budgets take their reference register as they are read
 read_spef $in/rrc.spef
+read_constraints
 set block [ord::get_db_block]
 
 # cells and connections before the repair, fill aside
@@ -212,6 +214,7 @@ save_stage
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/rrc.spef
 read_spef $out/rrc.spef
+read_constraints
 report_design_area
 report_stage_timing $out/timing_summary.rpt
 run_hooks STAGE_REPORT_TCL

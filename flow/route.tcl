@@ -30,8 +30,10 @@ file delete $out/congestion.rpt $out/congestion_repair.rpt
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out/congestion.rpt -verbose
 check_congestion $out/congestion.rpt
 
-# repair on global routes
+# repair on global routes. Each time the parasitics change, the constraints are read again, since
+# the budgets take their reference register from the arrivals that stand as they are read.
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing $out/timing_global_route.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -44,6 +46,7 @@ global_route -congestion_iterations $global_route_iterations -congestion_report_
 check_congestion $out/congestion_repair.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing $out/timing_global_route_repair.rpt
 
 # fill and decap go in ahead of the wires, because decap cells placed after
@@ -71,6 +74,7 @@ save_stage
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/rrc.spef
 read_spef $out/rrc.spef
+read_constraints
 report_design_area
 report_stage_timing $out/timing_summary.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out/timing_paths.rpt

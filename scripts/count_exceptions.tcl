@@ -7,10 +7,11 @@ set sdc_file [file normalize $::env(SDC_FILE)]
 read_libraries slow
 read_db $::env(IN_DIR)/rrc.odb
 set ::clock_tree_built 1
+# parasitics before the constraints, whose budgets take their reference register as they are read
+read_spef $::env(IN_DIR)/rrc_slow.spef
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(IN_DIR)/rrc_slow.spef
 
 # exception commands of a constraint file and the files it sources, each with the comment above it
 proc exceptions {file} {

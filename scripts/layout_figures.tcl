@@ -21,14 +21,18 @@ if {[string match *.odb $::env(DB_FILE)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the constraints as after the tree, clocks propagated
+# the constraints as after the tree, clocks propagated. Extracted parasitics go in before the
+# constraints, whose budgets take their reference register as they are read; the estimate needs the
+# wire values that come with the constraints.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "placement"} {
+  read_constraints
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
   read_spef $::env(PARASITICS)
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 set out [open $::env(OUT_FILE) w]

@@ -16,9 +16,10 @@ read_libraries $corner
 read_db $::env(IN_DIR)/rrc.odb
 set ::clock_tree_built 1
 set ::env(SDC_FILES) $::env(SDC_FILE)
+# parasitics before the constraints, whose budgets take their reference register as they are read
+read_spef $::env(IN_DIR)/rrc_$corner.spef
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(IN_DIR)/rrc_$corner.spef
 
 # worst path of one kind, as "slack start end", or "none" where nothing is timed
 proc worst {delay args} {
