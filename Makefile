@@ -237,6 +237,16 @@ targets: $(BUILD)/final/rrc.odb
 	python3 scripts/check_layout_targets.py --slow $(BUILD)/targets/figures_slow.tsv --fast $(BUILD)/targets/figures_fast.tsv \
 	  --spares $(BUILD)/place/spares.rpt --taken $(wildcard $(BUILD)/route/changes.rpt)
 
+# the worst functional setup paths at SS on the routed database, with their clock paths
+WORST_PATHS ?= 20
+.PHONY: worst-paths
+worst-paths: $(BUILD)/final/rrc.odb
+	@mkdir -p $(BUILD)/worst_paths
+	@ODB_FILE=$(BUILD)/final/rrc.odb SPEF_FILE=$(BUILD)/final/rrc_slow.spef SDC_FILE=$(SDC_FUNC) CORNER=slow \
+	  COUNT=$(WORST_PATHS) OUT_FILE=$(BUILD)/worst_paths/paths.rpt $(PNR) scripts/worst_paths.tcl \
+	  > $(BUILD)/worst_paths/log.txt 2>&1 || { tail -20 $(BUILD)/worst_paths/log.txt; exit 1; }
+	python3 scripts/worst_paths.py $(BUILD)/worst_paths/paths.rpt $(WORST_PATHS) | tee $(BUILD)/worst_paths/table.md
+
 # the whole block from a clean build, then sign-off and the project's own targets. With nothing
 # pending the sign-off applies the release bars, except in a recording run.
 SIGNOFF_JOBS ?= 4
@@ -290,7 +300,7 @@ eco-change: $(BUILD)/final/rrc.odb
 # sign-off of the change against its frozen start, and the project's own checks on the copy's build.
 # With nothing pending the sign-off applies the release bars, except in a recording run, which
 # brings the copy's figures back to runs/signoff.csv. eco/NAME/port_arcs names ports whose arc the change adds.
-PROJECT_CHECKS := targets views-check exceptions scan-shift fourstate fourstate-netlist gatesim idle-power
+PROJECT_CHECKS := targets views-check exceptions scan-shift fourstate fourstate-netlist gatesim idle-power purge-check
 
 eco-signoff: eco-change
 	status=0; \
