@@ -6,7 +6,7 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -random_seed $place_seed
 run_hooks POST_GLOBAL_PLACE_TCL
 
 source $flow_dir/scan_stitch.tcl

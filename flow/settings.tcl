@@ -74,8 +74,10 @@ set scan_chains {fclk_m2s 2 fclk_s2m 2 hclk 1 core_clk 11}
 set sync_first_stage_pattern *u_sync*.stage1*
 set scan_band 1.08
 
-# placement
+# placement: the release layout takes seed 1, the placer's default; other seeds serve to see
+# how far results hang on one placement
 set place_density 0.62
+set place_seed 1
 set detail_max_displacement {20 5}
 
 # spare groups for metal-only changes, one a grid point. The kit has no mux, so an
