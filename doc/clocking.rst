@@ -227,15 +227,18 @@ changes data no earlier than 150 ps after its edge at the pins. With the
 derates, a hold time of up to 20 ps and the 8 ps uncertainty, a capture flop
 whose input path from the pin has delay ``d`` holds when
 150 + 0.95 ``d`` >= 1.05 ``L`` + 20 + 8, that is when ``L`` is at most
-125 ps + 0.9 ``d``. Where the tree is longer than that bound, hold is met by
-delay on the input path, not by a shorter tree at the capture flops alone,
-which would break the balance above.
+(122 + 0.95 ``d``) / 1.05, or 116 ps + 0.9 ``d``. Where the tree is longer
+than 116 ps, hold is met by delay on the input path, not by a shorter tree at
+the capture flops alone, which would break the balance above. In r6 the
+forwarded clocks reach their registers later than 116 ps at SS, so capture
+hold rests on the input paths. The integration notes give the pin drivers
+under which it holds and its hold slack (section Clocks).
 
 The enable of a capture lane gate comes from the pins through an OR of the
-lane's slot bits and the forwarded reset, so the same PHY hold window bounds the gate's insertion
-delay ``L``. With the gate's enable hold of up to 20 ps and an enable path
-of delay ``d``, 150 + 0.95 ``d`` >= 1.05 ``L`` + 20 + 8, so ``L`` must be at
-most 116 ps + 0.9 ``d``.
+lane's slot bits and the forwarded reset, so the same PHY hold window bounds
+the gate's insertion delay ``L``. With the gate's enable hold of up to 20 ps
+and ``d`` the delay of the enable path, the same inequality and the same
+bound hold.
 
 Resets
 ======

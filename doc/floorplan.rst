@@ -225,7 +225,7 @@ under the same name, with ``SE`` on ``scan_en``. After global placement the
 flops are stitched into 16 chains by location, each within one clock domain
 as found by tracing its clock pin back through clock gates to a clock port.
 
-.. list-table::
+.. list-table:: Chains of the 17,761 flops (r6, chain report of the placement stage)
    :header-rows: 1
 
    * - Chains
@@ -233,16 +233,19 @@ as found by tracing its clock pin back through clock gates to a clock port.
      - Flops per chain
    * - 0, 1
      - ``fclk_m2s``
-     - 634 to 635
+     - 637, 636
    * - 2, 3
      - ``fclk_s2m``
-     - 634 to 635
+     - 637, 636
    * - 4
      - ``hclk``
      - 110
-   * - 5 to 15
+   * - 5 to 14
      - ``core_clk``
-     - 1,608 to 1,612
+     - 1,374 each
+   * - 15
+     - ``core_clk``
+     - 1,365
 
 A domain is cut into vertical strips of equal flop count, from west to east in
 chain order. Each chain runs up the west half of its strip and down the east
@@ -351,8 +354,9 @@ the settings, the outline is 2:1 with the long edge west, every
 SRAM is fixed, inside the core, overlapping nothing, turned as above and fed
 by M4 to M5 vias of both supplies, no row or cell lies within the halo, every
 pin is on its edge, half and layer with each clock in the middle of its bus,
-the 16 chains trace from ``scan_in`` to ``scan_out`` in one domain each with
-the counts above and no synchronizer first stage last, nothing lies above
+the 16 chains trace from ``scan_in`` to ``scan_out`` in one domain each, as
+many in each domain as above, with every scan flop in one chain and no
+synchronizer first stage last, nothing lies above
 M7, and every spare group is whole, fixed, tied and off the chains, within half
 a pitch of its grid point, with a group at every grid point clear of the
 SRAMs. ``make targets`` also fails unless every spare cell that placement made

@@ -20,8 +20,10 @@ idle-power`` and ``make port-arcs``). Release 1.3 has no ECO part.
 
 Sign-off under the release bars ended SIGNOFF PASS, with 28 checks passed
 and lock, frozen, antenna, rebuilt, levels and faults with nothing to judge.
-Its worst setup slack is
-+51.8 ps (``func``, SS) and its worst hold slack +11.1 ps (FF, both modes).
+Its worst setup slack is +51.8 ps (``func``, SS), and its worst hold slack
++29.1 ps at SS and +11.1 ps at FF (both modes). The project's view check
+times the same layout with other parasitics, and Readback sets its figures
+beside these.
 What sign-off and the project's checks left out is listed under What was not
 checked.
 
@@ -38,10 +40,11 @@ and 1.2, and no other RTL was changed.
 
 The layout is new, and its full-load standard-cell power is lower.
 Synthesis gives one clock gate to up to 64 register bits of one enable,
-where 1.2 split such registers at eight bits, so the block has 690 clock
-gates in place of 1,949. The layout also leaves out the DC clock-gate cells,
-whose clock pin is 6.4 fF against 2.4 fF for the others. At full load the
-standard cells take 14.28 mW at TT, against 16.40 mW in 1.2 (see Power).
+where 1.2 split such registers at eight bits, so the final netlist holds 690
+clock-gate (ICG) cells in place of 1,949 (see Clocks). The layout also leaves
+out the DC clock-gate cells, whose clock pin is 6.4 fF against 2.4 fF for the
+others. At full load the standard cells take 14.28 mW at TT, against
+16.45 mW in 1.2, both as the sum of the power report's groups (see Power).
 Record 014, full-load power on a new layout, gives each change and its
 figures.
 
@@ -208,10 +211,41 @@ lane's slot bits. The PHY's hold window therefore bounds the insertion delay
 of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
 at 71.7 to 88.5 ps on ``fclk_m2s`` and 64.1 to 78.7 ps on ``fclk_s2m``,
-earliest early to latest late arrival (r6, ``make targets``). The block has
-690 clock gates, and none of them is a DC gate cell (r6, ``make targets`` and
-the final netlist). The tree, its budgets and the bound are described in
-Clocks, resets and constraints (section Clock trees).
+earliest early to latest late arrival (r6, ``make targets``). The tree, its
+budgets and the bound are described in Clocks, resets and constraints
+(section Clock trees).
+
+The final netlist holds 690 clock-gate (ICG) cells, none of them a DC gate
+cell (r6, final netlist and ``make targets``). Of these, 39 are instantiated
+in the RTL through the clock-gate wrapper (``u_icg``): the 15 unit gates, the
+eight capture lane gates and the 16 FIFO entry gates. The other 651 are
+register-group gates that synthesis inferred.
+
+The forwarded clocks reach their registers later than the 116 ps that the
+bound allows with no input-path delay. At SS the latest ``fclk_m2s`` register
+is reached at 118.9 ps without a driver at the clock pin (see the insertion
+delay below), and the latest register midpoint lies at 128.9 ps with the
+constraints' driver (r6). Capture hold therefore rests on the delay of the
+input paths. Sign-off verified it with ``BUFx2_ASAP7_75t_L`` driving every
+forwarded clock pin and bus pin, as the block's constraints set, and the
+readback with no driver at all (see Readback). At SS that driver gives a
+rising edge of 35 ps at ``fclk_m2s`` and 43 ps at ``fclk_s2m`` (OpenSTA in
+openroad on the sign-off database of r6). A weaker driver or a slower edge
+at a forwarded clock pin delays the capture clock and spends the slack
+below, so the chip must time it at the top.
+
+.. list-table:: Hold slack of the forwarded-bus input budgets (r6, sign-off's timing of ``func``, ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - M2S bus and reset
+     - +80.9
+     - +96.0
+   * - S2M bus and reset
+     - +77.7
+     - +95.7
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
@@ -539,9 +573,42 @@ The path from ``hresetn`` to ``hreadyout`` has no clock to output. Its delay
 is the models' combinational arc.
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (for example ``core_clk`` setup +49.31 ps
-and hold +25.78 ps, r6). At TT the worst setup of every clock is 3.83 ps
-lower from the views than on the routed database, and at FF 6.91 ps lower.
+hold of every clock exactly at SS (r6). Both sides of that comparison use the
+finish stage's own extraction, which is also the SPEF view. Sign-off extracts
+the same layout again in openroad, with the kit's rules and via resistances
+of its own, and times its own import of the final DEF. Sign-off and the
+routed side both read the functional constraints after the parasitics, with
+the SS libraries and propagated clocks, so their figures at SS differ by the
+extraction. The worst setup path is the same in both, from
+``u_tracker.count_q[3]`` to ``u_event_unit.u_counters.counters[767]``, and
+both worst figures are on ``core_clk``.
+
+.. list-table:: Worst slack of ``func`` at SS by source (r6, ps)
+   :header-rows: 1
+
+   * - Source
+     - Database
+     - Parasitics
+     - Setup
+     - Hold
+   * - sign-off's timing check
+     - sign-off's import of the final DEF
+     - sign-off's own extraction
+     - +51.8
+     - +29.1
+   * - ``make views-check``, routed side and netlist views
+     - the final stage's database, or the netlist view
+     - the finish stage's extraction (``rrc_slow.spef``)
+     - +49.31
+     - +25.78
+
+With the finish stage's extraction read on sign-off's database in place of
+its own, OpenSTA in openroad gives +49.39 ps setup and +25.77 ps hold on
+``core_clk`` at SS (r6 sign-off database). The targets are judged by the
+sign-off figures.
+
+At TT the worst setup of every clock is 3.83 ps lower from the views than on
+the routed database, and at FF 6.91 ps lower.
 Hold is equal at both corners except on ``hclk``, where the views give
 1.15 ps less at TT and 0.10 ps less at FF. ``rrc_func.sdc`` carries the
 budgets' reference registers as resolved at SS, while at the other corners
@@ -556,6 +623,50 @@ table alone passed there, so the check covers arcs at the loads that the chip
 uses, not every entry of a table. ``make port-arcs`` fails on release 1.0's
 database, where ``func`` has no path from ``hresetn`` to ``hreadyout``
 (record 012, ECO hreadyout_reset and release run r3 (1.1)).
+
+SRAM paths
+==========
+
+The SRAMs have a typical timing view only. The block's constraints use it at
+every corner and derate the SRAM cells by 0.90 early and 1.10 late, so every
+SRAM figure below is an estimate for integration, not a sign-off figure. The
+standard cells' own delays grow by a factor of 1.34 from TT to SS. That is
+the mean over the rise and fall delays of ``INVx2``, ``BUFx4f`` and
+``NAND2x1`` in LVT and SLVT, at the middle point of each delay table (40 ps
+input slew, 11.52, 23.04 and 5.76 fF), and the single arcs range from 1.29
+to 1.42.
+
+The table gives the worst setup slack at SS of the paths from and to the
+nine SRAMs, once with the constraints as they are and once with the late
+cell derate of the two SRAM cells set to 1.34. The late cell derate scales
+the SRAM's clock-to-output delay (239.8 ps on the worst path at 1.10) but
+not its setup time of 50 ps, so the last row scales the setup time by the
+same factor. The figures come from OpenSTA in openroad on the sign-off
+database of r6 and its SS extraction, read before the functional
+constraints, with propagated clocks. At 1.10 the same run gives sign-off's
+worst setup and hold slack of +51.8 and +29.1 ps.
+
+.. list-table:: Worst setup slack of SRAM paths at SS, estimate (r6 sign-off database, ps)
+   :header-rows: 1
+
+   * - SRAM late derate
+     - From an SRAM
+     - To an SRAM
+   * - 1.10 on delays (the constraints)
+     - +152.9
+     - +106.8
+   * - 1.34 on delays
+     - +100.6
+     - +106.8
+   * - 1.34 on delays and setup time
+     - +100.6
+     - +89.8
+
+The worst path from an SRAM runs from the read data of
+``u_tracker.u_req_table.u_way1.u_ram`` to a valid bit of the request table,
+and the worst path to an SRAM from the request queue to the write data of
+``u_tracker.u_req_table.u_way3.u_ram``. Hold through the SRAMs and the TT
+and FF corners were not estimated this way.
 
 Interfaces
 ==========
@@ -739,12 +850,27 @@ not the sum of the table.
 IR drop
 =======
 
-Sign-off's static IR drop at the workload's power, with 1.5 mW per SRAM and
-the supplies fed at the 13 M7 pins of each rail, is 0.44% on VDD (3.07 mV)
-and 0.44% on VSS (3.08 mV) (r6). The drops of the block and the chip's grid
-add, and the requirements' limit is 2% per rail, so 1.56% on each rail is
-left for the chip's grid down to the block's M7 pins. The figure rests on the
-SRAM estimate and is static only.
+Sign-off's static IR analysis feeds each rail at its 13 M7 block pins, and
+every pin is a source over its whole length, from y = 1.071 to 272.169 um.
+The cells draw the workload's power at TT, with 1.5 mW per SRAM added,
+43.0 mW in all. The worst drop is 0.44% on VDD (3.07 mV) and 0.44% on VSS (3.08 mV)
+(r6).
+
+The drops of the block and of the chip's grid add, so the requirements' 2%
+per rail is shared out between them. The block takes 1.0% of each rail
+(7 mV at 0.7 V) and leaves 1.0% to the chip's grid down to the block's M7
+pins. The block's share covers the worst figure seen on this grid with a
+margin of a fifth: 0.80% on the earlier layout f2, 0.73% in releases 1.1 and
+1.2 and 0.44% in r6.
+
+The figure moves with the layout, because the worst node is a single busy
+cell at a row end beside a macro. In r6 the worst VDD node is the M1 supply
+pin of clock buffer ``clkbuf_3_0__f_fclk_m2s`` at x = 43.79 um,
+y = 184.41 um, at the east end of a row of the west band beside the SRAM
+``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.08 mV, is that
+of clock buffer ``clkbuf_leaf_12__018537_`` at x = 43.69 um, y = 102.06 um,
+beside ``u_tracker.u_shadow_table.u_way0.u_ram``. The figures rest on the
+SRAM estimate and are static only.
 
 Timing exceptions
 =================

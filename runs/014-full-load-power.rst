@@ -55,7 +55,7 @@ Where the power goes
 
 At full load the unit gates of the request table, the write buffer, the
 shadow table and the tracker are open on 68 to 100% of the edges, while the
-1,909 leaf gates that synthesis had inferred below them pass 0.4 to 5% of
+1,910 leaf gates that synthesis had inferred below them pass 0.4 to 5% of
 the edges on average. The tree from the unit gates to the leaf gates took
 3.50 mW, more than any other level but the flops and data logic: 1.02 mW in
 the request table (400 leaf gates), 1.02 mW in the write buffer (405), 0.49 mW
@@ -124,7 +124,7 @@ SRAM row at three digits (see Method below).
      - 14.70
      - 1.85, 12.6%
      - +79.2
-     - kept: 690 leaf gates in place of 1,949
+     - kept: 651 inferred gates in place of 1,910
    * - pw2
      - pw1 and the shadow table's valid bits loaded by groups of eight sets
        (RTL)
@@ -142,7 +142,7 @@ SRAM row at three digits (see Method below).
 
 Synthesis gives one clock gate to up to 64 bits of one enable, and the tree
 builder buffers behind the gate. At pw1 the clock network fell from 5.98 to
-4.35 mW. Of the 690 gates, repair then sized 188 up to the DC gate cells,
+4.35 mW. Of the 690 clock-gate cells, repair then sized 188 up to the DC gate cells,
 whose clock pin is 6.4 fF against 2.4 fF for ICGx1 to ICGx5, so that a gate
 that drives 64 flops loads the tree above it as much as 13 flops would. The
 layout now leaves the DC cells out, and repair takes ICGx2 to ICGx5 or a
@@ -238,9 +238,9 @@ every check:
    * - static IR drop, worse rail
      - 0.73%
      - 0.44%
-   * - leaf clock gates, clock cells
-     - 1,949 gates
-     - 690 gates, none of them DC cells
+   * - clock-gate cells, inferred and in the RTL
+     - 1,949 (1,910 inferred, 39 in the RTL)
+     - 690 (651 inferred, 39 in the RTL), none of them DC cells
    * - cells after routing, SLVT share
      - 95,211, 4.9%
      - 94,755, 4.3%
