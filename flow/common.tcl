@@ -69,6 +69,19 @@ proc read_constraints {} {
   }
 }
 
+# routed parasitics ahead of the constraints, whose budgets take their reference register as they
+# are read. Scenes that the constraints define (shift) come after the first read and get the
+# parasitics and their budgets in a second round.
+proc read_routed_timing {spef} {
+  read_spef $spef
+  set scenes [llength [get_scenes]]
+  read_constraints
+  if {[llength [get_scenes]] > $scenes} {
+    read_spef $spef
+    read_constraints
+  }
+}
+
 proc run_hooks {name} {
   if {[info exists ::env($name)]} {
     foreach hook $::env($name) {

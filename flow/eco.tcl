@@ -27,9 +27,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "figures"} {
   read_libraries $corner
   read_db $in/rrc.odb
   set ::clock_tree_built 1
-  # parasitics before the constraints, whose budgets take their reference register as they are read
-  read_spef $in/rrc.spef
-  read_constraints
+  read_routed_timing $in/rrc.spef
 
   set row [list $when $corner]
   foreach delay {max min} {
@@ -87,9 +85,7 @@ puts "eco: violations before repair: $failing"
 read_libraries $timing_corners
 read_db $in/rrc.odb
 set ::clock_tree_built 1
-# parasitics before the constraints, whose budgets take their reference register as they are read
-read_spef $in/rrc.spef
-read_constraints
+read_routed_timing $in/rrc.spef
 set block [ord::get_db_block]
 
 # cells and connections before the repair, fill aside

@@ -3,10 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries $timing_corners
 read_db $::env(IN_DIR)/rrc.odb
 set ::clock_tree_built 1
-# the routed database's parasitics go in before the constraints, whose budgets take their
-# reference register as they are read; this stage changes no wire, so they stand for its own
-read_spef $::env(IN_DIR)/rrc.spef
-read_constraints
+# this stage changes no wire, so the routed parasitics stand for its own
+read_routed_timing $::env(IN_DIR)/rrc.spef
 set out $::env(OUT_DIR)
 
 check_placement
