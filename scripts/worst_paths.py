@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Table of the worst setup paths from a full_clock_expanded report of scripts/worst_paths.tcl.
 
-usage: worst_paths.py REPORT [COUNT]
+usage: worst_paths.py REPORT [COUNT] [--rst]
 
 For each path: slack, start, end, the launch and capture clock latency (arrival at the register's
 clock pin, less the capture edge), the clock gates on each side's clock path, the data path's cell
@@ -58,21 +58,35 @@ def parse(block):
 
 
 def main():
-    if len(sys.argv) < 2:
+    rst = '--rst' in sys.argv
+    args = [arg for arg in sys.argv[1:] if arg != '--rst']
+    if not args:
         sys.exit(__doc__)
-    count = int(sys.argv[2]) if len(sys.argv) > 2 else 20
-    text = open(sys.argv[1]).read()
+    count = int(args[1]) if len(args) > 1 else 20
+    text = open(args[0]).read()
     found = [parse(block) for block in paths(text)]
     if len(found) < count:
-        sys.exit(f'worst_paths: {len(found)} paths in {sys.argv[1]}, expected {count}')
+        sys.exit(f'worst_paths: {len(found)} paths in {args[0]}, expected {count}')
     found.sort(key=lambda p: p['slack'])
-    print('| rank | slack ps | start | end | launch ps | capture ps | skew ps | gates L/C | cells | data ps |')
-    print('|---|---|---|---|---|---|---|---|---|---|')
+    header = ['Rank', 'Slack (ps)', 'Start', 'End', 'Launch (ps)', 'Capture (ps)', 'Skew (ps)', 'Gates',
+              'Cells', 'Data (ps)']
+    rows = []
     for rank, p in enumerate(found[:count], 1):
         if p['launch'] is None or p['capture'] is None or p['data'] is None:
             sys.exit(f'worst_paths: no clock pin found on the path {p["start"]} -> {p["end"]}')
-        print(f"| {rank} | {p['slack']:.1f} | {p['start']} | {p['end']} | {p['launch']:.1f} | {p['capture']:.1f} | "
-              f"{p['capture'] - p['launch']:+.1f} | {p['launch_gates']}/{p['capture_gates']} | {p['cells']} | {p['data']:.1f} |")
+        rows.append([str(rank), f"{p['slack']:+.1f}", p['start'], p['end'], f"{p['launch']:.1f}",
+                     f"{p['capture']:.1f}", f"{p['capture'] - p['launch']:+.1f}",
+                     f"{p['launch_gates']}/{p['capture_gates']}", str(p['cells']), f"{p['data']:.1f}"])
+    if rst:
+        print('.. list-table::\n   :header-rows: 1\n')
+        for row in [header] + rows:
+            print('\n'.join(('   * - ' if i == 0 else '     - ') + (f'``{cell}``' if i in (2, 3) and row is not header
+                                                                    else cell) for i, cell in enumerate(row)))
+        return
+    print('| ' + ' | '.join(header) + ' |')
+    print('|' + '---|' * len(header))
+    for row in rows:
+        print('| ' + ' | '.join(row) + ' |')
 
 
 if __name__ == '__main__':
