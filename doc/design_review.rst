@@ -520,6 +520,13 @@ the ``hreadyout`` fix of release 1.2.
        must hit. No run purges next to a valid entry of the same way in the
        same group and then checks that entry.
      - low
-     - None in the RTL, which has no such fault. The bench is locked for
-       this release, so the case is listed as a gap of the bench.
-     - none (gap, record 014)
+     - None in the RTL, which has no such fault. The locked bench stays as
+       it is, and a bench of its own covers the case (release 1.4).
+     - ``tests/bench/rrc_purge_group_tb.sv`` by ``make purge-check``: it
+       drains whole groups of eight sets, purges one line by expiry or an
+       untracked write and checks that every neighbour still hits. It passes
+       on the RTL and fails with 38 errors on a copy with
+       ``tests/faults/purge_group.patch``, the fault of this row (first:
+       purge 0x2211 next to 0x1110, missing MISMATCH event). The sign-off
+       command does not run it, since a third bench top would add a third
+       build of the mutant bench (record 015).

@@ -313,3 +313,113 @@ area reported by the stage. Records of the runs are beside this file.
      - 94,755 after routing, 65,785 synthesized
      - 14,300 cells, die 37,507
      - 014
+   * - sm1
+     - 568d303 (the flow of 1.3) and a synthesis constraint file with 90 ps of setup uncertainty on core_clk (not committed)
+     - clock tree: synthesis reserve of 60 ps, dropped
+     - +24.4 (flow, after the tree)
+     - 0
+     -
+     -
+     -
+     - 67,445 synthesized
+     -
+     - 015
+   * - sm2
+     - 568d303 with -max_skew 60 -useful_skew 40 in the tree's options (not committed)
+     - clock tree: the tree builder's useful skew, dropped (no skew built)
+     - +47.8 (flow, after the tree)
+     - 0
+     -
+     -
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - sm3
+     - 568d303 with -max_skew 20 (not committed)
+     - clock tree: skew bound 20 ps, dropped (latency 368 to 389 ps)
+     - +52.2 (flow, after the tree)
+     - 0
+     -
+     -
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - sm4
+     - 568d303 with 30 launch registers two buffer levels nearer their gates (not committed)
+     - clock tree, dropped
+     - +24.1 (flow, after the tree)
+     - 0
+     -
+     -
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - sm5
+     - sm4's step for 22 registers and two buffers behind the counters' unit gates (not committed)
+     - clock tree, seeds 1 to 3, dropped
+     - +20.7, +39.5, +26.0 (flow, after the tree)
+     - 0
+     -
+     -
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - l1
+     - bce7b16 (seed 1, the release settings)
+     - GDS and views; ECO passes it through
+     - +49.5 (flow, SS)
+     - 0
+     - +10.1 (flow, FF), +25.8 (SS)
+     - 0
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - l2
+     - bce7b16, place_seed 2
+     - final; ECO passes it through
+     - +115.0 (flow, SS)
+     - 0
+     - +13.3 (flow, FF), +24.7 (SS)
+     - 0
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - l3
+     - bce7b16, place_seed 3
+     - final; ECO passes it through
+     - +62.3 (flow, SS)
+     - 0
+     - +15.6 (flow, FF), +31.7 (SS)
+     - 0
+     -
+     - 65,794 synthesized
+     -
+     - 015
+   * - ir5
+     - ddae83a, make eco-change (release 1.2's database rebuilt)
+     - sign-off's ir check alone: 4.81 mV on VDD, 5.11 mV (0.73%) on VSS, r5's figures
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 015
+   * - rc7
+     - 2721e78 (layout of l1)
+     - recording run of the sign-off checks that give the main figures (--record): bench, size, placement, routing, power, slack, exceptions, constrained and sdc pass; 42.996 mW
+     - +57.2 (sign-off, SS)
+     - 0
+     - +13.5 (FF), +27.2 (SS)
+     - 0
+     -
+     - 65,785 synthesized
+     - 14,289 cells, die 37,507
+     - 015
