@@ -325,7 +325,7 @@ area reported by the stage. Records of the runs are beside this file.
      -
      - 015
    * - sm2
-     - 568d303 with -max_skew 60 -useful_skew 40 in the tree's options (not committed)
+     - 568d303 with the tree builder's useful skew of up to 40 ps and a skew bound of 60 ps (not committed)
      - clock tree: the tree builder's useful skew, dropped (no skew built)
      - +47.8 (flow, after the tree)
      - 0
@@ -336,7 +336,7 @@ area reported by the stage. Records of the runs are beside this file.
      -
      - 015
    * - sm3
-     - 568d303 with -max_skew 20 (not committed)
+     - 568d303 with a skew bound of 20 ps (not committed)
      - clock tree: skew bound 20 ps, dropped (latency 368 to 389 ps)
      - +52.2 (flow, after the tree)
      - 0
