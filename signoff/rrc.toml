@@ -76,3 +76,9 @@ top = "rrc_tb"
 files = ["tb/rrc_tb_pkg.sv", "tb/rrc_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=ndr_count"]
+
+# release 1.4 asks for 80 ps of functional setup slack at SS on the release layout, over the
+# limits' zero, so that a rebuild or a later change keeps some margin
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.080
