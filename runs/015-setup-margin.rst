@@ -336,8 +336,11 @@ is left is the RTL: an increment whose carry into the upper bits comes from
 a precomputed all-ones prefix of the counter, and a request-table busy read
 that does not pass the full multiplexer and decoder in the insert cycle. Both
 change the design's structure, need a review and the locked bench, and were
-not made in this release. The target is listed in ``signoff/pending`` with
-the figures below.
+not made in this release. The target is a goal of the sign-off
+configuration (``setup_slack_ns`` at least 0.080 ns), so that the sign-off
+measures it, and stands in ``signoff/pending`` with the figures below. The
+sign-off command refused a pending row under a key of the project's own,
+which its help allows, so the goal carries the row.
 
 Three layouts of the release netlist
 ====================================
