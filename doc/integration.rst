@@ -18,12 +18,18 @@ bars, and runs every project script on that database (``make targets``,
 fourstate``, ``make fourstate-netlist``, ``make gatesim``, ``make
 idle-power`` and ``make port-arcs``). Release 1.3 has no ECO part.
 
-Sign-off under the release bars ended SIGNOFF PASS, with 28 checks passed
-and lock, frozen, antenna, rebuilt, levels and faults with nothing to judge.
-Its worst setup slack is +51.8 ps (``func``, SS), and its worst hold slack
-+29.1 ps at SS and +11.1 ps at FF (both modes). The project's view check
-times the same layout with other parasitics, and Readback sets its figures
-beside these.
+Release 1.4 keeps the placement and the clock tree of 1.3 and routes the
+block again. Figures marked rc7 come from the sign-off recording run of 1.4,
+which runs the checks that give the main figures on that layout without the
+release bars. The release run r7 rebuilds the same layout. Figures marked
+1.4 build come from the flow's build of that layout.
+
+Sign-off of r6 under the release bars ended SIGNOFF PASS, with 28 checks
+passed and lock, frozen, antenna, rebuilt, levels and faults with nothing to
+judge. On the 1.4 layout sign-off's timing gives a worst setup slack of
++57.2 ps (``func``, SS), and a worst hold slack of +27.2 ps at SS and
++13.5 ps at FF in both modes (rc7). Readback sets these beside the same
+layout timed with the finish stage's extraction.
 What sign-off and the project's checks left out is listed under What was not
 checked.
 
@@ -230,22 +236,22 @@ input paths. Sign-off verified it with ``BUFx2_ASAP7_75t_L`` driving every
 forwarded clock pin and bus pin, as the block's constraints set, and the
 readback with no driver at all (see Readback). At SS that driver gives a
 rising edge of 35 ps at ``fclk_m2s`` and 43 ps at ``fclk_s2m`` (OpenSTA in
-openroad on the sign-off database of r6). A weaker driver or a slower edge
+openroad on the sign-off database of rc7). A weaker driver or a slower edge
 at a forwarded clock pin delays the capture clock and spends the slack
 below, so the chip must time it at the top.
 
-.. list-table:: Hold slack of the forwarded-bus input budgets (r6, sign-off's timing of ``func``, ps)
+.. list-table:: Hold slack of the forwarded-bus input budgets (rc7, sign-off's timing of ``func``, ps)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - M2S bus and reset
-     - +80.9
-     - +96.0
-   * - S2M bus and reset
-     - +77.7
+     - +82.0
      - +95.7
+   * - S2M bus and reset
+     - +81.1
+     - +98.4
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
@@ -579,11 +585,18 @@ the same layout again in openroad, with the kit's rules and via resistances
 of its own, and times its own import of the final DEF. Sign-off and the
 routed side both read the functional constraints after the parasitics, with
 the SS libraries and propagated clocks, so their figures at SS differ by the
-extraction. The worst setup path is the same in both, from
-``u_tracker.count_q[3]`` to ``u_event_unit.u_counters.counters[767]``, and
-both worst figures are on ``core_clk``.
+extraction.
 
-.. list-table:: Worst slack of ``func`` at SS by source (r6, ps)
+On the 1.4 layout sign-off's worst setup path runs from
+``u_tracker.u_req_table.pair_set_q[6]`` to
+``u_tracker.u_req_table.valid_q[840]`` (rc7). With the finish stage's
+extraction on the same database the worst setup path runs from
+``u_tracker.u_req_table.pair_set_q[7]`` to
+``u_tracker.u_req_table.valid_q[706]``. Both sources find the same worst
+hold path, from ``u_tracker.u_req_table.compare_line_q[4]`` to
+``compare_line_q[19]``, and all four worst figures are on ``core_clk``.
+
+.. list-table:: Worst slack of ``func`` at SS by source (rc7, ps)
    :header-rows: 1
 
    * - Source
@@ -594,17 +607,20 @@ both worst figures are on ``core_clk``.
    * - sign-off's timing check
      - sign-off's import of the final DEF
      - sign-off's own extraction
-     - +51.8
-     - +29.1
-   * - ``make views-check``, routed side and netlist views
-     - the final stage's database, or the netlist view
-     - the finish stage's extraction (``rrc_slow.spef``)
-     - +49.31
+     - +57.2
+     - +27.2
+   * - cross-check (OpenSTA in openroad), in place of ``make views-check``
+     - sign-off's import of the final DEF
+     - the finish stage's extraction (``rrc_slow.spef`` of the 1.4 build)
+     - +51.42
      - +25.78
 
-With the finish stage's extraction read on sign-off's database in place of
-its own, OpenSTA in openroad gives +49.39 ps setup and +25.77 ps hold on
-``core_clk`` at SS (r6 sign-off database). The targets are judged by the
+``make views-check`` has not been run on the final database of the 1.4
+build, so the second row is not the view check. It reads the finish stage's
+extraction on sign-off's database of rc7 in place of sign-off's own, before
+the functional constraints, with the SS libraries and propagated clocks. In
+r6 the same cross-check gave +49.39 ps setup and +25.77 ps hold, against
++49.31 and +25.78 ps from the view check. The targets are judged by the
 sign-off figures.
 
 At TT the worst setup of every clock is 3.83 ps lower from the views than on
@@ -639,34 +655,35 @@ to 1.42.
 The table gives the worst setup slack at SS of the paths from and to the
 nine SRAMs, once with the constraints as they are and once with the late
 cell derate of the two SRAM cells set to 1.34. The late cell derate scales
-the SRAM's clock-to-output delay (239.8 ps on the worst path at 1.10) but
-not its setup time of 50 ps, so the last row scales the setup time by the
-same factor. The figures come from OpenSTA in openroad on the sign-off
-database of r6 and its SS extraction, read before the functional
+the SRAM's clock-to-output delay (239.8 ps on the worst path at 1.10, rc7)
+but not its setup time of 50 ps, so the last row scales the setup time by
+the same factor. The figures come from OpenSTA in openroad on the sign-off
+database of rc7 and its SS extraction, read before the functional
 constraints, with propagated clocks. At 1.10 the same run gives sign-off's
-worst setup and hold slack of +51.8 and +29.1 ps.
+worst setup and hold slack of +57.2 and +27.2 ps.
 
-.. list-table:: Worst setup slack of SRAM paths at SS, estimate (r6 sign-off database, ps)
+.. list-table:: Worst setup slack of SRAM paths at SS, estimate (rc7 sign-off database, ps)
    :header-rows: 1
 
    * - SRAM late derate
      - From an SRAM
      - To an SRAM
    * - 1.10 on delays (the constraints)
-     - +152.9
-     - +106.8
+     - +140.3
+     - +82.3
    * - 1.34 on delays
-     - +100.6
-     - +106.8
+     - +88.0
+     - +82.3
    * - 1.34 on delays and setup time
-     - +100.6
-     - +89.8
+     - +88.0
+     - +65.3
 
 The worst path from an SRAM runs from the read data of
-``u_tracker.u_req_table.u_way1.u_ram`` to a valid bit of the request table,
-and the worst path to an SRAM from the request queue to the write data of
-``u_tracker.u_req_table.u_way3.u_ram``. Hold through the SRAMs and the TT
-and FF corners were not estimated this way.
+``u_tracker.u_req_table.u_way1.u_ram`` to the valid bit of a request-queue
+entry (``u_tracker.u_req_table.u_queue.live_q[1]``), and the worst path to
+an SRAM from the request queue (``live_q[2]``) to the write data of
+``u_tracker.u_req_table.u_way3.u_ram`` (rc7). Hold through the SRAMs and the
+TT and FF corners were not estimated this way.
 
 Interfaces
 ==========
