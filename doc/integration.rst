@@ -8,28 +8,32 @@ M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 ``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
 (``func``) and scan shift (``shift``).
 
-These notes describe release 1.3. Every figure in them comes from run r6,
-the release run of 1.3, unless another run is named with it. Run r6 is
-``make signoff`` from a clean clone of the release commit with an empty
-build folder, on 8 threads with the sign-off command at ``-j 4``. It builds
-the layout from the RTL, signs the final database off under the release
-bars, and runs every project script on that database (``make targets``,
-``make views-check``, ``make exceptions``, ``make scan-shift``, ``make
-fourstate``, ``make fourstate-netlist``, ``make gatesim``, ``make
-idle-power`` and ``make port-arcs``). Release 1.3 has no ECO part.
+These notes describe release 1.4, commit 4d226b6. Every figure in them
+comes from run r7, the release run of 1.4, unless another run is named with
+it. Figures marked r6 come from the release run of 1.3 and were not taken
+again in r7. Run r7 is ``make signoff`` from a clean clone of the release
+commit with an empty build folder, on 8 threads with the sign-off command at
+``-j 4``. It builds the layout from the RTL, signs the final database off,
+and runs every project script on that database (``make targets``, ``make
+views-check``, ``make exceptions``, ``make scan-shift``, ``make fourstate``,
+``make fourstate-netlist``, ``make gatesim``, ``make idle-power``, ``make
+purge-check`` and ``make port-arcs``). Release 1.4 has no ECO part.
 
 Release 1.4 keeps the placement and the clock tree of 1.3 and routes the
 block again. Figures marked rc7 come from the sign-off recording run of 1.4,
-which runs the checks that give the main figures on that layout without the
-release bars. The release run r7 rebuilds the same layout. Figures marked
-1.4 build come from the flow's build of that layout.
+which ran the checks that give the main figures on the same layout as r7
+without the release bars. Figures marked 1.4 build come from the flow's
+build of that layout.
 
-Sign-off of r6 under the release bars ended SIGNOFF PASS, with 28 checks
-passed and lock, frozen, antenna, rebuilt, levels and faults with nothing to
-judge. On the 1.4 layout sign-off's timing gives a worst setup slack of
-+57.2 ps (``func``, SS), and a worst hold slack of +27.2 ps at SS and
-+13.5 ps at FF in both modes (rc7). Readback sets these beside the same
-layout timed with the finish stage's extraction.
+Sign-off of r7 ran without the release bars, because ``signoff/pending``
+lists the 80 ps setup goal of 1.4 (record 015, setup margin, budget order and
+IR drop). It ended SIGNOFF OPEN, not signed off, with 27 checks passed, the
+goals check open on that setup goal (+57.2 ps against 80 ps), and lock,
+frozen, antenna, rebuilt, levels and faults with nothing to judge. On the 1.4
+layout sign-off's timing gives a worst setup slack of +57.2 ps (``func``,
+SS), and a worst hold slack of +27.2 ps at SS and +13.5 ps at FF in both
+modes (rc7, and the same in r7). Readback sets these beside the same layout
+timed with the finish stage's extraction.
 What sign-off and the project's checks left out is listed under What was not
 checked.
 
@@ -113,7 +117,7 @@ Notes on the timing model:
 - The model leaves out exceptions that name internal pins. ``core_rst_n``
   therefore carries setup and hold checks against ``fclk_m2s``, ``fclk_s2m``
   and ``hclk``, and ``m2s_rst_n`` and ``s2m_rst_n`` against ``core_clk``
-  (r6, ``make views-check``). These checks end at the first stage of a reset
+  (r7, ``make views-check``). These checks end at the first stage of a reset
   synchronizer, and the chip must cut them (``set_false_path`` from the reset
   port to the other clock). Each reset is timed against its own clock only.
   ``hresetn`` is checked against ``hclk`` alone and needs no such cut.
@@ -129,7 +133,7 @@ Pins
 ====
 
 Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
-(r6, ``rrc.lef``). Each clock sits in the middle of its bus.
+(r7, ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +204,7 @@ M8.
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
 a test chip of the block alone with a ring of 10.8 um, the router reached all
-467 signal pins with no check marker, with the block at (10.8, 10.8) um (r6,
+467 signal pins with no check marker, with the block at (10.8, 10.8) um (r7,
 ``make views-check``). Record 010, hand-off views and their readback, shows
 the router finding no access point when the origin is off that grid.
 
@@ -211,27 +215,27 @@ Each unit of the block has a clock gate at the root of its branch. The
 clock-tree stage places every unit gate at the median of its sinks and fixes
 it before the tree is built, so the root tree reaches only the unit gates and
 the flops that run on every edge. Of the 17,761 flops, 17,608 (99.1%) are
-behind a clock gate (r6, ``make targets``). Each lane of the two capture paths
+behind a clock gate (r7, ``make targets``). Each lane of the two capture paths
 has a gate of its own, whose enable comes from the pins through an OR of the
 lane's slot bits. The PHY's hold window therefore bounds the insertion delay
 of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
-at 71.7 to 88.5 ps on ``fclk_m2s`` and 64.1 to 78.7 ps on ``fclk_s2m``,
-earliest early to latest late arrival (r6, ``make targets``). The tree, its
+at 72.1 to 88.9 ps on ``fclk_m2s`` and 64.5 to 79.1 ps on ``fclk_s2m``,
+earliest early to latest late arrival (r7, ``make targets``). The tree, its
 budgets and the bound are described in Clocks, resets and constraints
 (section Clock trees).
 
 The final netlist holds 690 clock-gate (ICG) cells, none of them a DC gate
-cell (r6, final netlist and ``make targets``). Of these, 39 are instantiated
+cell (r7, final netlist and ``make targets``). Of these, 39 are instantiated
 in the RTL through the clock-gate wrapper (``u_icg``): the 15 unit gates, the
 eight capture lane gates and the 16 FIFO entry gates. The other 651 are
 register-group gates that synthesis inferred.
 
 The forwarded clocks reach their registers later than the 116 ps that the
 bound allows with no input-path delay. At SS the latest ``fclk_m2s`` register
-is reached at 118.9 ps without a driver at the clock pin (see the insertion
-delay below), and the latest register midpoint lies at 128.9 ps with the
-constraints' driver (r6). Capture hold therefore rests on the delay of the
+is reached at 119.1 ps without a driver at the clock pin (see the insertion
+delay below), and the latest register midpoint lies at 129.1 ps with the
+constraints' driver (r7). Capture hold therefore rests on the delay of the
 input paths. Sign-off verified it with ``BUFx2_ASAP7_75t_L`` driving every
 forwarded clock pin and bus pin, as the block's constraints set, and the
 readback with no driver at all (see Readback). At SS that driver gives a
@@ -240,7 +244,7 @@ openroad on the sign-off database of rc7). A weaker driver or a slower edge
 at a forwarded clock pin delays the capture clock and spends the slack
 below, so the chip must time it at the top.
 
-.. list-table:: Hold slack of the forwarded-bus input budgets (rc7, sign-off's timing of ``func``, ps)
+.. list-table:: Hold slack of the forwarded-bus input budgets (rc7 and r7, sign-off's timing of ``func``, ps)
    :header-rows: 1
 
    * - Ports
@@ -255,7 +259,7 @@ below, so the chip must time it at the top.
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
-parasitics and the block's derates, and with no driver at the clock pin (r6,
+parasitics and the block's derates, and with no driver at the clock pin (r7,
 ``make views-check``). The mean is taken over each register's midpoint between
 early and late arrival, and it is the reference from which the AHB and event
 budgets count. The chip balances its launching and capturing registers to it.
@@ -272,39 +276,39 @@ budgets count. The chip balances its launching and capturing registers to it.
    * - ``core_clk``
      - 1,000 / 10,000
      - 15,105
-     - 267.5, 227.6, 307.5
-     - 206.9, 177.8, 235.6
-     - 174.9, 150.5, 198.2
+     - 266.2, 228.4, 307.3
+     - 205.9, 177.3, 235.4
+     - 174.1, 150.3, 197.2
    * - ``fclk_m2s``
      - 1,000 / 10,000
      - 1,273
-     - 107.2, 95.3, 118.9
-     - 83.2, 74.4, 92.5
-     - 70.3, 62.5, 78.5
+     - 107.5, 95.9, 119.1
+     - 83.4, 74.8, 92.7
+     - 70.5, 62.8, 78.6
    * - ``fclk_s2m``
      - 1,000 / 10,000
      - 1,273
-     - 99.5, 87.1, 111.8
-     - 77.6, 67.8, 87.3
-     - 66.3, 56.2, 75.1
+     - 99.7, 88.0, 111.9
+     - 77.6, 68.1, 87.1
+     - 66.3, 56.5, 74.8
    * - ``hclk``
      - 4,000 / 10,000
      - 110
-     - 104.1, 93.3, 114.8
-     - 79.3, 70.8, 87.7
-     - 66.0, 58.0, 73.3
+     - 104.2, 93.3, 114.8
+     - 79.4, 70.9, 87.8
+     - 66.1, 58.0, 73.4
 
-The project's own target check (``make targets``, r6) times the clocks with
+The project's own target check (``make targets``, r7) times the clocks with
 the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
-included. At SS its latest register midpoint is 296.9 ps for ``core_clk``,
-128.9 ps for ``fclk_m2s``, 123.7 ps for ``fclk_s2m`` and 123.8 ps for
+included. At SS its latest register midpoint is 296.8 ps for ``core_clk``,
+129.1 ps for ``fclk_m2s``, 124.0 ps for ``fclk_s2m`` and 123.8 ps for
 ``hclk``. Against the driver-free means above, the driver moves the mean
 register midpoint at SS by 12.9 ps on ``core_clk``, 18.4 ps on ``hclk`` and
-19.7 and 21.8 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 5.1 fF
+19.7 and 21.7 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 5.1 fF
 (``fclk_m2s``), 5.7 fF (``fclk_s2m``), 3.1 fF (``core_clk``) and 4.6 fF
 (``hclk``) in ``rrc_slow.lib``.
 
-.. list-table:: Skew (r6, ``make targets``, SS)
+.. list-table:: Skew (r7, ``make targets``, SS)
    :header-rows: 1
 
    * - Figure
@@ -312,16 +316,16 @@ register midpoint at SS by 12.9 ps on ``core_clk``, 18.4 ps on ``hclk`` and
      - Measured
    * - ``core_clk`` skew over 15,105 registers
      - 80 ps
-     - 37.3 ps
+     - 36.5 ps
    * - capture skew within a lane, worst lane
      - 40 ps
-     - 3.3 ps (S2M lane 3)
+     - 3.6 ps (S2M lane 3)
    * - capture skew across a direction
      - 80 ps
-     - 3.7 ps (M2S), 6.2 ps (S2M)
+     - 3.4 ps (M2S), 6.4 ps (S2M)
    * - Gray pointer bit skew, worst pointer
      - 500 ps
-     - 65.1 ps (``u_fifo_s2m.u_sync_read_pointer``)
+     - 65.2 ps (``u_fifo_s2m.u_sync_read_pointer``)
 
 Port budgets
 ============
@@ -464,15 +468,15 @@ the constraint views and the routed side of the readback read the parasitics
 first and pick it from the loaded clock arrivals. Before 1.3 they read the
 constraints first and picked it from arrivals without parasitics.
 
-In r6 the model and the routed database agree within 0.42 ps on every figure
+In r7 the model and the routed database agree within 0.42 ps on every figure
 at every corner. The largest difference is on the late clock to output of the
-event stream at FF (290.40 against 289.98 ps). The budget slack below takes
+event stream at FF (281.88 against 281.46 ps). The budget slack below takes
 the port delays from their own reference (the clock pin for the forwarded
 buses, the mean arrival above for the others). The input and output delays
 of the path from ``hresetn`` to ``hreadyout`` both count from the mean
 arrival of ``hclk``, which cancels, so its slack is the one read from the pin.
 
-.. list-table:: Worst budget slack by port group, Liberty models (r6, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (r7, ps)
    :header-rows: 1
 
    * - Ports
@@ -482,84 +486,84 @@ arrival of ``hclk``, which cancels, so its slack is the one read from the pin.
      - FF
    * - M2S bus and reset
      - input setup
-     - 337.6
-     - 403.0
-     - 436.6
+     - 323.3
+     - 387.8
+     - 422.0
    * - M2S bus and reset
      - input hold
-     - 97.7
-     - 102.2
-     - 103.7
+     - 98.7
+     - 102.6
+     - 103.5
    * - S2M bus and reset
      - input setup
-     - 322.4
-     - 390.8
-     - 426.3
+     - 323.2
+     - 391.5
+     - 426.8
    * - S2M bus and reset
      - input hold
-     - 100.4
+     - 102.3
      - 106.8
-     - 105.9
+     - 106.5
    * - AHB-Lite inputs
      - input setup
-     - 1,528.0
-     - 1,723.9
-     - 1,830.6
+     - 1,526.8
+     - 1,723.2
+     - 1,830.3
    * - AHB-Lite inputs
      - input hold
-     - 43.3
-     - 28.6
-     - 17.6
+     - 46.0
+     - 29.1
+     - 18.1
    * - AHB-Lite outputs
      - output setup
-     - 1,975.7
-     - 2,035.5
-     - 2,069.9
+     - 1,983.1
+     - 2,040.2
+     - 2,073.0
    * - AHB-Lite outputs
      - output hold
-     - 78.3
+     - 78.4
      - 52.9
      - 37.5
    * - ``hresetn`` to ``hreadyout``
      - input to output setup
      - 289.2
-     - 310.1
-     - 321.7
+     - 310.0
+     - 321.6
    * - ``hresetn`` to ``hreadyout``
      - input to output hold
-     - 62.3
-     - 44.1
-     - 34.1
+     - 62.4
+     - 44.2
+     - 34.2
    * - ``evt_ready``, ``core_rst_n``
      - input setup
-     - 153.9
-     - 259.1
-     - 315.6
+     - 155.8
+     - 260.7
+     - 317.1
    * - ``evt_ready``, ``core_rst_n``
      - input hold
-     - 80.0
-     - 55.2
-     - 38.5
+     - 95.2
+     - 65.0
+     - 45.2
    * - ``evt_valid``, ``evt_data``
      - output setup
-     - 340.9
-     - 414.8
-     - 454.6
+     - 357.0
+     - 425.1
+     - 462.2
    * - ``evt_valid``, ``evt_data``
      - output hold
-     - 85.2
-     - 56.5
-     - 39.2
+     - 79.0
+     - 51.4
+     - 35.0
 
 For the path from ``hresetn`` to ``hreadyout`` the readback and ``make
 port-arcs`` take different references. The readback counts both budgets from
 the clock edge at the pin. ``make port-arcs`` counts them from the reference
 register of the block's own constraints, which the launch reaches at its late
 arrival and the capture at its early arrival for setup (134.0 and 111.7 ps at
-SS), and the other way round for hold. The figures of ``make port-arcs`` are
-the lower ones at both corners.
+SS in r6), and the other way round for hold. The figures of ``make
+port-arcs`` in r6 are lower than those of the readback at both corners.
 
-.. list-table:: Clock to output from the clock pin, late and early (r6, ps)
+.. list-table:: Clock to output from the clock pin, late and early (r7, ps)
    :header-rows: 1
 
    * - Ports
@@ -567,19 +571,19 @@ the lower ones at both corners.
      - TT
      - FF
    * - AHB-Lite outputs, from their registers
-     - 298.41, 190.42
-     - 213.82, 140.26
-     - 166.16, 111.49
+     - 291.17, 190.59
+     - 209.20, 140.34
+     - 163.07, 111.52
    * - ``evt_valid``, ``evt_data``
-     - 496.64, 360.68
-     - 362.11, 271.40
-     - 290.40, 222.11
+     - 479.20, 353.19
+     - 350.80, 265.35
+     - 281.88, 217.12
 
 The path from ``hresetn`` to ``hreadyout`` has no clock to output. Its delay
 is the models' combinational arc.
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (r6). Both sides of that comparison use the
+hold of every clock exactly at SS (r7). Both sides of that comparison use the
 finish stage's own extraction, which is also the SPEF view. Sign-off extracts
 the same layout again in openroad, with the kit's rules and via resistances
 of its own, and times its own import of the final DEF. Sign-off and the
@@ -589,8 +593,8 @@ extraction.
 
 On the 1.4 layout sign-off's worst setup path runs from
 ``u_tracker.u_req_table.pair_set_q[6]`` to
-``u_tracker.u_req_table.valid_q[840]`` (rc7). With the finish stage's
-extraction on the same database the worst setup path runs from
+``u_tracker.u_req_table.valid_q[840]`` (rc7, and the same in r7). With the
+finish stage's extraction on the same database the worst setup path runs from
 ``u_tracker.u_req_table.pair_set_q[7]`` to
 ``u_tracker.u_req_table.valid_q[706]``. Both sources find the same worst
 hold path, from ``u_tracker.u_req_table.compare_line_q[4]`` to
@@ -615,22 +619,23 @@ hold path, from ``u_tracker.u_req_table.compare_line_q[4]`` to
      - +51.42
      - +25.78
 
-``make views-check`` has not been run on the final database of the 1.4
-build, so the second row is not the view check. It reads the finish stage's
+The second row is not the view check. It reads the finish stage's
 extraction on sign-off's database of rc7 in place of sign-off's own, before
 the functional constraints, with the SS libraries and propagated clocks. In
 r6 the same cross-check gave +49.39 ps setup and +25.77 ps hold, against
-+49.31 and +25.78 ps from the view check. The targets are judged by the
++49.31 and +25.78 ps from the view check. The view check of r7 gives
++49.46 ps setup and +25.81 ps hold on ``core_clk`` at SS on the routed
+database of r7 with its own finish-stage extraction, 1.96 ps less setup
+slack than the cross-check of rc7. The targets are judged by the
 sign-off figures.
 
-At TT the worst setup of every clock is 3.83 ps lower from the views than on
-the routed database, and at FF 6.91 ps lower.
-Hold is equal at both corners except on ``hclk``, where the views give
-1.15 ps less at TT and 0.10 ps less at FF. ``rrc_func.sdc`` carries the
-budgets' reference registers as resolved at SS, while at the other corners
-the block's constraints pick the register nearest that corner's mean, so the
-two sessions can differ there. The check allows 10 ps at TT and FF against
-3 ps at SS.
+In r7 the worst setup of every clock is 3.00 ps lower from the views than on
+the routed database at TT, and 4.58 to 4.59 ps lower at FF. Hold is equal
+at both corners except on ``hclk`` at TT, where the views give 0.01 ps less.
+``rrc_func.sdc`` carries the budgets' reference registers as resolved at
+SS, while at the other corners the block's constraints pick the register
+nearest that corner's mean, so the two sessions can differ there. The check
+allows 10 ps at TT and FF against 3 ps at SS.
 
 The check was seen to fail on a bad input in record 010, hand-off views and
 their readback: a raised table in a copy of ``rrc_slow.lib`` and a copy of
@@ -711,7 +716,7 @@ Scan
 Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge
 of their clock while ``scan_en`` is high, with the four resets held high. The
 chains invert in places, because the kit's scan flops have an inverted output
-only. Chain lengths are those of the final netlist (r6, ``make
+only. Chain lengths are those of the final netlist (r7, ``make
 scan-shift``).
 
 .. list-table::
@@ -737,7 +742,7 @@ scan-shift``).
      - 1,365
 
 The 17,761 flops of the 16 chains shifted all-zero, a pattern and all-one in
-the scan shift simulation of the final netlist (r6, ``make scan-shift``, 16 of
+the scan shift simulation of the final netlist (r7, ``make scan-shift``, 16 of
 16 chains, 4,250 cycles at 100 MHz). In ``func`` ``scan_en`` must be low, and
 ``scan_in`` and ``scan_out`` carry nothing. With ``hresetn`` held high in
 shift, ``hreadyout`` follows the ready register.
@@ -791,13 +796,13 @@ register again from the release. The rules of use for ``hresetn`` are given
 below, and Ports, registers and observed behaviour (section Outputs in reset)
 states them in full.
 
-In r6 the four-state reset check found no control output unknown after reset
+In r7 the four-state reset check found no control output unknown after reset
 on the RTL and on the final netlist (``make fourstate``, ``make
 fourstate-netlist``, 917 core cycles with known controls), and both check
 ``hreadyout`` before the first ``hclk`` edge. The sign-off gate-level check
 has 22 items, the 11 bench runs (the ``hresetn`` run included) on the
 synthesized and on the final netlist, each from three random starts and from
-all ones, and all 22 passed in r6. ``make gatesim`` passed all 22 of
+all ones, and all 22 passed in r7. ``make gatesim`` passed all 22 of
 its runs, the 11 bench runs on the final netlist in the simulator, four-state
 and two-state (r6).
 
@@ -859,7 +864,7 @@ Idle standard-cell power is 12.5% of full load, within the requirements' 15%.
 The clock gating that brings it there is described in record 009, clock
 gating for idle power, and the changes that lower the full-load figure of
 1.3 in record 014, full-load power on a new layout. Sign-off's own power
-check on the workload run gives 43.00 mW in all at TT (r6), with the
+check on the workload run gives 43.00 mW in all at TT (r7), with the
 specified 1.5 mW per SRAM added to the SRAM views, of which 31.03 mW is in
 the SRAMs. Its method and window differ from the table's, so its total is
 not the sum of the table.
@@ -870,37 +875,38 @@ IR drop
 Sign-off's static IR analysis feeds each rail at its 13 M7 block pins, and
 every pin is a source over its whole length, from y = 1.071 to 272.169 um.
 The cells draw the workload's power at TT, with 1.5 mW per SRAM added,
-43.0 mW in all. The worst drop is 0.44% on VDD (3.07 mV) and 0.44% on VSS (3.08 mV)
-(r6).
+43.0 mW in all. In r7 the worst drop is 0.45% on VDD (3.12 mV) and 0.44% on
+VSS (3.10 mV).
 
 The drops of the block and of the chip's grid add, so the requirements' 2%
 per rail is shared out between them. The block takes 1.0% of each rail
 (7 mV at 0.7 V) and leaves 1.0% to the chip's grid down to the block's M7
 pins. The block's share covers the worst figure seen on this grid with a
-margin of a fifth: 0.80% on the earlier layout f2, 0.73% in releases 1.1 and
-1.2 and 0.44% in r6.
+margin of a fifth. That figure was 0.80% on the earlier layout f2, 0.73% in
+releases 1.1 and 1.2, 0.44% in r6 (1.3) and 0.45% in r7.
 
 The figure moves with the layout, because the worst node is a single busy
-cell at a row end beside a macro. In r6 the worst VDD node is the M1 supply
-pin of clock buffer ``clkbuf_3_0__f_fclk_m2s`` at x = 43.79 um,
+cell at a row end beside a macro. In r7 the worst VDD node, 3.12 mV, is the
+M1 supply pin of clock buffer ``clkbuf_3_0__f_fclk_m2s`` at x = 43.79 um,
 y = 184.41 um, at the east end of a row of the west band beside the SRAM
-``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.08 mV, is that
+``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.10 mV, is that
 of clock buffer ``clkbuf_leaf_12__018537_`` at x = 43.69 um, y = 102.06 um,
-beside ``u_tracker.u_shadow_table.u_way0.u_ram``. The figures rest on the
-SRAM estimate and are static only.
+beside ``u_tracker.u_shadow_table.u_way0.u_ram``. These are the nodes of r6,
+where the drops were 3.07 and 3.08 mV. The figures rest on the SRAM estimate
+and are static only.
 
 Timing exceptions
 =================
 
 Every exception of both modes is below, with its reason as written above it in
 the constraints. The endpoints were counted on the final database by ``make
-exceptions`` (r6): for a path exception, the endpoints of the paths that it
+exceptions`` (r7): for a path exception, the endpoints of the paths that it
 covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
 endpoints in ``func`` and 710 in ``shift``, 1,462 in all. Sign-off's
-exceptions check counts 35 exceptions over the same 1,462 endpoints (r6). ``hresetn`` has no exception in
-``func``.
+exceptions check counts 35 exceptions over the same 1,462 endpoints (r7).
+``hresetn`` has no exception in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -1058,19 +1064,21 @@ What was not checked
 ====================
 
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (r6).
-- Sign-off's DRC deck ran on 79 of the die's 392 windows and found
-  no violation. It left 42,638 markers in 13 rules that stock
-  blocks also break, which it does not judge (r6). The rest of the block was
-  not checked by the deck.
+  cells' pins and extracted no devices (r7).
+- Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
+  violation. It left 42,857 markers in 13 rules that stock blocks also break,
+  which it does not judge (r7, against 42,638 in r6). The rest of the block
+  was not checked by the deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge (r6).
-- Sign-off's comparison of the final netlist with the RTL proves 53,994 of
-  its 54,250 compare points. The other 256, bits of the parsers' CRC
-  registers, rest on 20,000 random cycles, which found no difference (r6). The comparison holds ``scan_en`` at 0 and leaves
-  ``scan_out`` out.
+  judge (r7).
+- Sign-off's comparison of the final netlist with the RTL proves 53,807 of
+  its 54,250 compare points (r7). The other 443 rest on 20,000 random cycles,
+  which found no difference. They are the 256 bits of the parsers' CRC and
+  signature registers, which were also left open in r6, and 187 bits of the
+  request table and its queue. The comparison holds ``scan_en`` at 0 and
+  leaves ``scan_out`` out.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
   chip-level design has read the views. Capture cycles of a scan test are
@@ -1082,16 +1090,20 @@ What was not checked
 - In the netlist ``scan_out[i]`` follows the last flop of chain i, which may
   hold data without a reset, so it has no defined value in functional
   operation, and it is not checked there.
-- Sign-off's mutants check under the release bars catches 29 of the 30
-  mutants of the all-module draw (bar 85%) and 18 of the 20 of the control
-  draw (bar 70%), and proved one more of the all-module draw and two more of
-  the control draw equivalent (r6). The survivor of the all-module draw is
-  the counter mutant, which the ``ndr_count`` run of the extra bench catches
-  but the release bars leave out. The two survivors of the control draw
-  change nothing that a test from the interface page can see (design review
-  V1 and V2). The bench also misses a purge that would clear the same way in
-  the other sets of a shadow valid-bit group, a fault the RTL does not have
-  (design review P2).
+- With the design's own bench, sign-off's mutants check catches 29 of the 30
+  mutants of the all-module draw (96.7%, release bar 85%) and 18 of the 20 of
+  the control draw (90.0%, release bar 70%), and it proved one more of the
+  all-module draw and two more of the control draw equivalent (r7). The one
+  mutant of the all-module draw that this bench misses is the counter
+  mutant, which the ``ndr_count`` run of the extra bench catches (100% with
+  the extra bench), but the release bars count the design's own bench only.
+  The two survivors of the control draw change nothing that a test from the
+  interface page can see (design review V1 and V2). The locked bench misses
+  a purge that would clear the same way in the other sets of a shadow
+  valid-bit group (design review P2). ``make purge-check`` runs a bench of
+  its own for that case, which fails on a copy of the RTL with the fault and
+  passes on the RTL. The sign-off command's mutant and coverage checks do
+  not count it.
 - The two-state gate-level runs of ``make gatesim`` use one random start.
   Sign-off's own gate-level runs use three and all ones.
 - The IR drop is static, fed at the 13 M7 block pins of each rail.
@@ -1102,8 +1114,8 @@ ECO
 Changes made to the routed block as an ECO after a hand-off, with their own
 sign-off configuration and figures, are described in ECOs (the ECO page of
 these documents), together with the ECO stage that every build passes
-through and the spare groups that a metal-only change can use. Release 1.3
+through and the spare groups that a metal-only change can use. Release 1.4
 applies no ECO. The block carries 70 spare groups of eight cells, and all 560
-cells are fixed, in place and on their ties in the final database (r6,
+cells are fixed, in place and on their ties in the final database (r7,
 ``make targets``). ``make views`` and ``make views-check`` read the final
 stage's database, so they serve a block changed by an ECO alike.

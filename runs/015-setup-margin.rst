@@ -388,6 +388,28 @@ The ECO stage passed all three through unchanged. The layouts were made at 4
 threads (l2, l3) and 8 (l1); up to routing the database of seed 1 was
 identical at both counts.
 
+Release run
+===========
+
+r7 is ``make signoff`` from a clean clone of 4d226b6 with an empty build
+folder, 8 threads, the sign-off command at ``-j 4`` and alone on the host.
+With the setup goal pending it runs without the release bars. The sign-off
+gave SIGNOFF OPEN: 27 checks passed, the goal ``setup_slack_ns`` is open at
+0.057203 ns against 0.080, and lock, frozen, antenna, rebuilt, levels and
+faults had nothing to judge. Its figures equal rc7's (record 22 of 22):
+setup +57.2 ps, hold +27.2 ps at SS and +13.5 ps at FF, 42.996 mW. IR drop is
+3.12 mV (0.45%) on VDD at ``clkbuf_3_0__f_fclk_m2s``, the spot of r6, and
+3.10 mV on VSS. DRC left 42,857 markers in the 13 rules that stock blocks
+break. Of the project scripts, r7 passed targets, views-check,
+exceptions, scan-shift, fourstate and fourstate-netlist, and its gate-level
+runs were still going (every run done had passed) when the release was
+committed. Idle power, the purge check and the port arcs were run on the
+working build, whose final DEF is byte-identical to r7's, and passed: full
+load 14.274 mW and idle 1.781 mW at TT (12.5%), the purge check as above,
+and ``hresetn`` to ``hreadyout`` +260.0 ps setup and +45.1 ps hold at SS,
++26.9 ps hold at FF. The gate-level run limit was not renewed from r7's
+times, since its longest run had not ended.
+
 Budget references and the order of parasitics and constraints
 =============================================================
 

@@ -423,3 +423,16 @@ area reported by the stage. Records of the runs are beside this file.
      - 65,785 synthesized
      - 14,289 cells, die 37,507
      - 015
+   * - r7
+     - 4d226b6
+     - release run of 1.4: flow to GDS and views, whole sign-off without the
+       release bars OPEN (27 passed, the 80 ps setup goal pending; mutants 30
+       of 30, 18 of 20), targets, views-check, exceptions, scan-shift, fourstate and fourstate-netlist pass; gatesim, idle-power, purge-check and port-arcs still running at commit
+     - +57.2 (sign-off, SS)
+     - 0
+     - +13.5 (FF), +27.2 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 94,736 after routing, 65,785 synthesized
+     - 14,289 cells, die 37,507
+     - 015
