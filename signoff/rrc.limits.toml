@@ -30,9 +30,16 @@ period_ns = 4.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
-name = ["core_clk", "fclk_m2s", "fclk_s2m"]
+name = ["core_clk"]
 modes = ["func"]
 period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# forwarded clocks at the fastest rate that the interface allows, 2% above core_clk
+[[timing.clock]]
+name = ["fclk_m2s", "fclk_s2m"]
+modes = ["func"]
+period_ns = 0.98
 uncertainty_ns = [0.008, 0.030]
 
 # forwarded buses
