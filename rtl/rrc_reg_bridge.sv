@@ -269,10 +269,10 @@ module rrc_reg_bridge
     end
   end
 
+  // no reset, so that a core reset that clears the acknowledge while it crosses
+  // cannot change the data that the host side takes with it
   always_ff @(posedge core_clk) begin
-    if (rst) begin
-      acknowledge_data <= '0;
-    end else if (access & !access_write) begin
+    if (access & !access_write) begin
       acknowledge_data <= read_value;
     end
   end
