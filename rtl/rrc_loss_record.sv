@@ -11,7 +11,8 @@ module rrc_loss_record (
   input  logic [4:0] query_group,
   input  logic [15:0] query_stamp,
   output logic query_after,
-  output logic [15:0] stamp
+  output logic [15:0] stamp,
+  output logic stamp_step
 );
 
   // A record is dropped once its age in steps of 64 reaches this, between 0x7f41 and 0x7fe1 steps with the
@@ -26,7 +27,6 @@ module rrc_loss_record (
   logic global_valid;
   logic [15:0] global_stamp;
 
-  logic stamp_step;
   logic [31:0] group_write;
   logic [5:0] retire_index;
   logic [9:0] retire_stamp;

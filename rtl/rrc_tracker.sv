@@ -65,6 +65,7 @@ module rrc_tracker (
   logic drain_displaced_valid;
   logic [31:0] drain_displaced;
   logic [15:0] stamp;
+  logic stamp_step;
   logic shadow_loss_valid;
   logic [4:0] shadow_loss_group;
   logic loss_after;
@@ -180,6 +181,7 @@ module rrc_tracker (
     .drain_displaced_valid(drain_displaced_valid),
     .drain_displaced(drain_displaced),
     .stamp(stamp),
+    .stamp_step(stamp_step),
     .loss_valid(buffer_loss_valid),
     .loss_group(buffer_loss_group),
     .event_out(write_event),
@@ -227,7 +229,8 @@ module rrc_tracker (
     .query_group(check_line[4:0]),
     .query_stamp(check_stamp),
     .query_after(loss_after),
-    .stamp(stamp)
+    .stamp(stamp),
+    .stamp_step(stamp_step)
   );
 
   // drs messages

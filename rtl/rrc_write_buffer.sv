@@ -29,6 +29,7 @@ module rrc_write_buffer (
   input  logic drain_displaced_valid,
   input  logic [31:0] drain_displaced,
   input  logic [15:0] stamp,
+  input  logic stamp_step,
 
   output logic loss_valid,
   output logic [4:0] loss_group,
@@ -84,6 +85,7 @@ module rrc_write_buffer (
   logic [DEPTH-1:0][31:0] entry_displaced;
   logic [DEPTH-1:0] entry_displaced_valid;
   logic [DEPTH-1:0][15:0] entry_stamp;
+  logic [DEPTH-1:0] entry_retired;
   logic [DEPTH-1:0] entry_poison;
   logic [DEPTH-1:0] entry_old;
   logic [DEPTH-1:0][INDEX_BITS-1:0] line_pred;
@@ -179,6 +181,9 @@ module rrc_write_buffer (
   logic [DEPTH-1:0] check_unknown_q;
 
   logic [4:0] count_q;
+
+  logic retire_enable;
+  logic retire_clk;
 
   // unit clock gate
   assign unit_enable = rst || content_lost || write_message || |ndr_message || write_valid || |ndr_valid || ndr_count != '0 || request_valid || purge_pending || drain_done || |is_completed || timer_run || sweep_active || expire_pending || check_start || |count_q || event_valid || |(poison_passed & ~entry_poison);
@@ -625,6 +630,31 @@ module rrc_write_buffer (
     end
   end
 
+  // drain stamp retirement
+  // a drained entry is retired at the step that makes its drain stamp 2^15 steps old.
+  // Without it, a read inserted more than 2^15 steps after the drain would see the drain
+  // as after its insert. The flags have a gate of their own that opens when the stamp steps.
+  assign retire_enable = rst || stamp_step;
+
+  rrc_clock_gate u_retire_gate (
+    .clk(clk),
+    .enable(retire_enable),
+    .test_enable(test_enable),
+    .gated_clk(retire_clk)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_retire
+    always_ff @(posedge retire_clk) begin
+      if (rst) begin
+        entry_retired[i] <= 1'b0;
+      end else if (drain_done && drain_index == INDEX_BITS'(i)) begin
+        entry_retired[i] <= 1'b0;
+      end else if (stamp_step && is_drained[i] && 16'(stamp - entry_stamp[i]) >= 16'h7fff) begin
+        entry_retired[i] <= 1'b1;
+      end
+    end
+  end
+
   // drain order queue
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -672,7 +702,7 @@ module rrc_write_buffer (
       line_equal = entry_line[i] == check_line;
       own_equal = entry_signature[i] == check_signature;
       displaced_equal = entry_displaced_valid[i] && entry_displaced[i] == check_signature;
-      after_insert = 16'(entry_stamp[i] - check_stamp) < 16'h8000;
+      after_insert = !entry_retired[i] && 16'(entry_stamp[i] - check_stamp) < 16'h8000;
       search_allowed[i] = line_equal && ((is_undrained[i] && own_equal) || (is_drained[i] && after_insert && (own_equal || displaced_equal)));
       search_unknown[i] = line_equal && is_drained[i] && after_insert && !entry_displaced_valid[i];
     end
