@@ -190,6 +190,7 @@ module rrc
     .m2s_release(m2s_release),
     .s2m_release(s2m_release),
     .m2s_content_lost(m2s_content_lost),
+    .m2s_parser_reset(m2s_read_reset),
     .s2m_content_lost(s2m_content_lost),
     .m2s_side_event(m2s_side_event),
     .m2s_side_event_valid(m2s_side_event_valid),

@@ -595,10 +595,12 @@ module rrc_flit_parser
     end
   end
 
+  // m2s content counts as lost from the first cycle of the reset, once, so that a long
+  // reset steps the loss stamp only there and at the release
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       event_valid <= 1'b0;
-      content_lost <= 1'b0;
+      content_lost <= !S2M && !after_reset;
     end else begin
       event_valid <= message_abort;
       content_lost <= after_reset || message_abort;

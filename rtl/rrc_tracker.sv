@@ -9,6 +9,7 @@ module rrc_tracker (
   input  rrc_pkg::release_t s2m_release,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic m2s_content_lost,
+  input  logic m2s_parser_reset,
   input  logic s2m_content_lost,
   output rrc_pkg::event_t m2s_side_event,
   output logic m2s_side_event_valid,
@@ -260,7 +261,7 @@ module rrc_tracker (
   always_comb begin
     lookup_orphan = lookup_valid && !lookup_hit && !lookup_duplicate;
     lookup_arm = lookup_valid && lookup_hit && !abort_seen && !abort_now;
-    orphan_raise = lookup_orphan && quiet_count == '0;
+    orphan_raise = lookup_orphan && quiet_count == '0 && !m2s_parser_reset;
     check_request = lookup_arm || check_pending;
     check_request_line = lookup_arm ? lookup_line : check_line;
   end
@@ -275,13 +276,13 @@ module rrc_tracker (
     end
   end
 
-  // orphans raise no event for read_timeout x 256 cycles after lost m2s content.
-  // the count has a gate of its own, so that the quiet time does not hold the
-  // tracker's branch open on an idle link
+  // orphans raise no event while the m2s parser is in reset and for read_timeout x 256
+  // cycles after lost m2s content. the count has a gate of its own, so that the quiet
+  // time does not hold the tracker's branch open on an idle link
   logic quiet_enable;
   logic quiet_clk;
 
-  assign quiet_enable = rst || m2s_content_lost || quiet_count != '0;
+  assign quiet_enable = rst || m2s_content_lost || m2s_parser_reset || quiet_count != '0;
 
   rrc_clock_gate u_quiet_gate (
     .clk(clk),
@@ -293,7 +294,7 @@ module rrc_tracker (
   always_ff @(posedge quiet_clk) begin
     if (rst) begin
       quiet_count <= '0;
-    end else if (m2s_content_lost) begin
+    end else if (m2s_content_lost || m2s_parser_reset) begin
       quiet_count <= {read_timeout, 8'h00};
     end else if (quiet_count != '0) begin
       quiet_count <= quiet_count - 24'd1;
