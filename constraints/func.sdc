@@ -1,7 +1,8 @@
 # clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name fclk_m2s -period 1000 [get_ports fclk_m2s]
-create_clock -name fclk_s2m -period 1000 [get_ports fclk_s2m]
+# the forwarded clocks may run up to 2% faster than core_clk, so they are timed at that rate
+create_clock -name fclk_m2s -period 980 [get_ports fclk_m2s]
+create_clock -name fclk_s2m -period 980 [get_ports fclk_s2m]
 create_clock -name hclk -period 4000 [get_ports hclk]
 
 # functional mode
