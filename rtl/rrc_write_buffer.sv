@@ -631,9 +631,10 @@ module rrc_write_buffer (
   end
 
   // drain stamp retirement
-  // a drained entry is retired at the step that makes its drain stamp 2^15 steps old.
-  // Without it, a read inserted more than 2^15 steps after the drain would see the drain
-  // as after its insert. The flags have a gate of their own that opens when the stamp steps.
+  // a drained entry is retired once the stamp is 2^15 steps past its drain stamp, found
+  // by an equality compare because the stamp steps by one. Without it, a read inserted
+  // more than 2^15 steps after the drain would see the drain as after its insert. The
+  // flags have a gate of their own that opens when the stamp steps.
   assign retire_enable = rst || stamp_step;
 
   rrc_clock_gate u_retire_gate (
@@ -649,7 +650,7 @@ module rrc_write_buffer (
         entry_retired[i] <= 1'b0;
       end else if (drain_done && drain_index == INDEX_BITS'(i)) begin
         entry_retired[i] <= 1'b0;
-      end else if (stamp_step && is_drained[i] && 16'(stamp - entry_stamp[i]) >= 16'h7fff) begin
+      end else if (is_drained[i] && stamp == {~entry_stamp[i][15], entry_stamp[i][14:0]}) begin
         entry_retired[i] <= 1'b1;
       end
     end
