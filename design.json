@@ -35,12 +35,12 @@
     {
       "port": "fclk_m2s",
       "period_ns": 1.0,
-      "target_ns": 1.0
+      "target_ns": 0.98
     },
     {
       "port": "fclk_s2m",
       "period_ns": 1.0,
-      "target_ns": 1.0
+      "target_ns": 0.98
     },
     {
       "port": "hclk",

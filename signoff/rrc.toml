@@ -77,6 +77,14 @@ files = ["tb/rrc_tb_pkg.sv", "tb/rrc_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=ndr_count"]
 
+# directed runs of a core-register read overtaken by a core reset, drained write-buffer entries
+# older than 2^15 stamp steps, and lost m2s content while m2s_rst_n is low
+[[extra_bench]]
+top = "rrc_cases_tb"
+files = ["tb/rrc_tb_pkg.sv", "tests/bench/rrc_cases_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reg_read_reset", "+test=drained_stamp_age", "+test=m2s_reset_orphan", "+test=m2s_reset_unchecked"]
+
 # release 1.4 asks for 80 ps of functional setup slack at SS on the release layout, over the
 # limits' zero, so that a rebuild or a later change keeps some margin
 [[goal]]
