@@ -32,13 +32,13 @@ Clocks
        of the register bridge
    * - ``fclk_m2s``
      - west edge, M2S bus
-     - 1,000
+     - 980
      - 10,000
      - ``m2s_rst_n``
      - M2S capture flops, write side of the M2S FIFO
    * - ``fclk_s2m``
      - west edge, S2M bus
-     - 1,000
+     - 980
      - 10,000
      - ``s2m_rst_n``
      - S2M capture flops, write side of the S2M FIFO
@@ -217,8 +217,8 @@ the 350 ps target, which is why the clock cells are SLVT (about 2% of the
 cells).
 
 Sign-off also holds every register on a port path within 5% of the period of
-its clock's mean arrival, which is 50 ps for the 1.0 GHz clocks and 200 ps for
-``hclk``. For a forwarded clock the mean is taken over all its registers, so
+its clock's mean arrival, which is 50 ps for ``core_clk``, 49 ps for the
+forwarded clocks and 200 ps for ``hclk``. For a forwarded clock the mean is taken over all its registers, so
 the capture flops and the FIFO entries of each forwarded clock are balanced
 together, as one group of sinks.
 

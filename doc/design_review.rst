@@ -78,9 +78,9 @@ are the Murphi models run by ``make model``.
      - The FIFO had no rate margin, and a faster forwarded clock loses a beat
        within 40 us.
      - serious
-     - Valid is high at most 32 cycles in 34. The forwarded clock may be up to
-       5% faster than the core clock. A dropped beat is marked, counted and
-       raises BEATS_LOST.
+     - Valid is high at most 32 cycles in 34 while the forwarded clock is faster
+       than the core clock, which it may be by up to 2%. A dropped beat is
+       marked, counted and raises BEATS_LOST.
      - offset, errors
    * - R9
      - A synchronous reset does not reach flops behind a closed clock gate.

@@ -699,15 +699,16 @@ the protocols. In short:
 - Forwarded buses. The PHY launches a 136-bit beat (four 34-bit lanes) with its
   valid on the rising edge of the forwarded clock. Four beats make a flit, and
   the block finds the flit boundary from the flit CRC. Each direction crosses
-  into ``core_clk`` through an eight-entry FIFO, and the PHY keeps the valid
-  high for at most 32 cycles in any 34.
+  into ``core_clk`` through an eight-entry FIFO. The valid may stay high while
+  the forwarded clock is no faster than ``core_clk``. With it faster, by up to
+  2%, the PHY keeps the valid high for at most 32 cycles in any 34.
 - Event stream. ``evt_data`` carries a 64-bit event with ``evt_valid``, held
   until ``evt_ready`` is high at a rising edge of ``core_clk``. With the queue
   empty and ``evt_ready`` high, an event is on the port at most nine core
   cycles after its timestamp.
 - AHB-Lite. A 32-bit slave on ``hclk``. ID, STATUS and SCRATCH answer without
   wait states. Registers from 0x100 up are in the core clock domain, answer
-  after a few wait states, and get ERROR while the core is in reset.
+  after at most eight wait states, and get ERROR while the core is in reset.
   ``hreadyout`` is high while ``hresetn`` is low.
 
 Scan
@@ -764,20 +765,21 @@ of one domain reaches another domain only through a two-flop synchronizer.
    * - ``core_rst_n``
      - the core logic: table valid bits, counters, log pointer, event queue
        and both parsers, with ``evt_valid`` low. Both FIFOs are emptied.
-     - The core leaves reset one ``core_clk`` cycle after ``core_rst_n`` is
-       first sampled high, with timestamp 0 in that cycle, and ``evt_valid``
+     - The timestamp is 0 in the cycle that begins at the first rising edge of
+       ``core_clk`` that samples ``core_rst_n`` high, and ``evt_valid``
        stays low until the first event. Beats are dropped until three
        forwarded-clock cycles after the release. Core registers answer ERROR
        until STATUS.CORE_READY is 1, within three ``hclk`` cycles.
    * - ``m2s_rst_n``
      - the M2S capture path and FIFO write side. The M2S parser is reset within
-       three core cycles and hunts for the flit boundary, and M2S content
-       counts as lost.
+       three core cycles and hunts for the flit boundary. M2S content counts as
+       lost from the parser's reset until the release, so no ORPHAN event is
+       raised while ``m2s_rst_n`` is low or for T after it rises.
      - The beat taken at the first ``fclk_m2s`` edge that samples the reset
        high is accepted.
    * - ``s2m_rst_n``
-     - the same for S2M. Reads and writes whose responses were missed expire
-       by the timeouts.
+     - the same for S2M, and S2M content counts as lost at the release. Reads
+       and writes whose responses were missed expire by the timeouts.
      - The beat taken at the first ``fclk_s2m`` edge that samples the reset
        high is accepted.
    * - ``hresetn``
@@ -788,7 +790,8 @@ of one domain reaches another domain only through a two-flop synchronizer.
      - An access in the first ``hclk`` cycle after the release is accepted.
 
 A beat that reaches the pins in the three forwarded-clock cycles after
-``core_rst_n`` rises may be dropped, which costs at most the flit it belongs to.
+``core_rst_n`` rises may be dropped. This costs the flits that those beats
+belong to and up to three more while the direction hunts.
 
 Until the first ``hclk`` edge in reset, ``hresp`` and ``hrdata`` keep their
 last values beside a high ``hreadyout``, and the port follows the ready

@@ -27,7 +27,8 @@ All signals are active high except the resets.
      - in
      - 1
      - 
-     - forwarded clock of the M2S direction, 1.0 GHz
+     - forwarded clock of the M2S direction, 1.0 GHz, up to 2% faster than
+       ``core_clk``
    * - ``m2s_rst_n``
      - in
      - 1
@@ -208,7 +209,8 @@ format error counts as a flit and ends a run of CRC failures.
 
 A beat that carries the lost-beat mark starts a new group as its beat 0, and
 the partial group before it is discarded without a CRC error. In the first
-flit that passes after a discard, data slots from slot 0 onward that no open
+flit that passes after a discard, a format error or a reset of the parser,
+data slots from slot 0 onward that no open
 message claims are taken as the rest of a lost message and skipped, not
 reported as a format error. A locked direction
 that receives an idle stream stays locked.
@@ -222,9 +224,11 @@ Rate and FIFO
 -------------
 
 Each direction crosses into ``core_clk`` through an eight-entry FIFO. The block
-sustains one flit every four core cycles in each direction. The PHY keeps the
-valid high for at most 32 cycles in any 34. With that duty, the forwarded clock
-may run up to 5% faster than ``core_clk`` without loss. A beat that finds the
+sustains one flit every four core cycles in each direction. The valid may stay
+high while the forwarded clock is no faster than ``core_clk``. With it faster,
+the PHY keeps the valid high for at most 32 cycles in any 34. With that duty,
+the forwarded clock may run up to 2% faster than ``core_clk`` without loss. A
+beat that finds the
 FIFO full is dropped. The next beat that enters the FIFO carries a mark, and
 when it reaches the parser the block raises BEATS_LOST, counts it, and the
 direction starts hunting.
@@ -272,8 +276,8 @@ Write buffer
 ------------
 
 A MemWr whose body passes is tracked in the write buffer (16 entries) with its
-tag, line and signature. An NDR completes the oldest uncompleted tracked write
-of its tag and is counted in NDR_MATCHED. An NDR that finds none is counted in
+tag, line and signature. An NDR completes the oldest tracked write of its tag
+that has had no NDR, and is counted in NDR_MATCHED. An NDR that finds none is counted in
 NDR_ORPHANS and raises no event. A write is completed when its NDR has arrived
 and every older tracked write to its line is completed. A completed write
 drains to the shadow table within 16 core cycles when the block is otherwise
@@ -298,6 +302,10 @@ its line then waits for the expired write's predecessor. WRITE_TIMEOUT = 0
 disables expiry, which suits only a link that loses no S2M content, because a
 write whose NDR is lost then blocks its line.
 
+A change of READ_TIMEOUT or WRITE_TIMEOUT applies at once to outstanding reads
+and writes: each expires between the least T and twice the greatest T in force
+since it was tracked, and 0 stops its expiry.
+
 When a write is lost (not tracked or expired), the older undrained writes of
 its line are poisoned, and when M2S content is lost every undrained write is: each removes the line's
 shadow entry when it drains, instead of writing it, so that no value older
@@ -308,8 +316,10 @@ Shadow table
 
 The shadow table holds the signature of the last drained write of up to 1,024
 lines, four ways by 256 sets, with the set given by ``line[7:0]``. A drain to a
-line that it does not hold takes a free way, else evicts a way chosen by a
-rotating pointer. Lost S2M content (a flit failing CRC while locked, a lost beat, a format
+line that it does not hold takes a free way, else evicts the way named by a
+pointer shared by all sets, which is way 0 after core reset and advances by one
+at each eviction. A poisoned drain records a loss on its line's group whether
+or not the line had a shadow entry. Lost S2M content (a flit failing CRC while locked, a lost beat, a format
 error, or a reset of the S2M parser) records a loss on every line, because a
 lost DRS can leave an entry that a later read of its tag meets. All shadow
 entries are removed when M2S content is lost:
@@ -325,15 +335,16 @@ are:
 
 * the old value: the signature of the newest write to the line that had drained
   before the insert, and
-* the signature of every write to the line that had not drained at the insert,
-  or that arrived after it.
+* the signature of every tracked write to the line that had neither drained
+  nor expired at the insert, or that arrived after it.
 
-A MemRd inserted within 16 core cycles after a write to its line completed may
-take that write or the value before it as its old value.
+A MemRd inserted before a completed write to its line has drained may take that
+write or the value before it as its old value.
 
-When the DRS body's signature equals an allowed value, the read is counted in
-RETURNS_MATCHED. Otherwise the block decides whether it still knows the old
-value. The old value is unknown when the shadow table held no entry for the
+When the DRS body's signature equals an allowed value that the block still
+holds, the read is counted in RETURNS_MATCHED. Otherwise the block decides
+whether it still knows the old value. The old value is judged when the DRS body
+passes, so a loss up to then counts. The old value is unknown when the shadow table held no entry for the
 line at the DRS header, or when the block has since lost a signature that the
 read could need (an evicted shadow entry, a freed drained entry, a removed
 shadow entry, or lost M2S content, each after the insert), or when the line got
@@ -349,8 +360,8 @@ on every line.
 
 For the ORPHAN event, a DRS whose tag is absent during the time T after M2S
 content was lost is counted in ORPHANS but raises no event, because its MemRd
-may have been lost. Each loss starts that time again, and READ_TIMEOUT = 0
-gives no such time.
+may have been lost. T is taken from READ_TIMEOUT at each loss. Each loss
+starts that time again, and READ_TIMEOUT = 0 gives no such time.
 
 The order of drains and losses is kept by a 16-bit stamp that advances in
 each cycle with a drain or a loss. A read that lives longer than 32,768 such
@@ -397,7 +408,8 @@ Events
 
 An event is a 64-bit record, sent on ``evt_data`` with ``evt_valid`` and held
 until ``evt_ready`` is high at a rising edge of ``core_clk``. Events wait in a
-16-entry queue. An event that finds the queue full is dropped and counted in
+16-entry queue. Besides the 16 in the queue, three events that have left it
+wait in the skid buffer and on the port. An event that finds the queue full is dropped and counted in
 EVENTS_DROPPED, and is not logged. The order of events is free within any nine
 core cycles.
 
@@ -461,7 +473,8 @@ beat left its FIFO. For BEATS_LOST it is the marked beat's. With the queue
 empty and ``evt_ready`` high, the event is on the port at most nine core cycles
 after its timestamp. Each cycle in which ``evt_ready`` is low or another event
 leaves the port adds one cycle to that bound. With CONTROL.EVENT_ENABLE = 0 new events are counted but
-neither sent nor logged, and events already queued are still sent. Fields
+neither sent nor logged, and not counted in EVENTS_DROPPED. Events already
+queued are still sent. Fields
 that an event kind does not carry are zero.
 
 Log
@@ -502,7 +515,8 @@ The slave accepts 32-bit aligned accesses (``hsize`` = 2, ``haddr[1:0]`` = 0).
 Other sizes, unaligned addresses and unmapped addresses get an ERROR response.
 IDLE and BUSY transfers get OKAY with no wait state. ID, STATUS and SCRATCH
 answer without wait states, and 0x00C is unmapped. Registers from 0x100 up are in the core
-clock domain and answer after a few wait states. They get ERROR while the core
+clock domain and answer after at most eight wait states with the clocks at
+their rated frequencies. They get ERROR while the core
 is in reset, writes to their read-only registers included. Writes to
 read-only registers are otherwise ignored, and reserved bits read as zero.
 
@@ -638,6 +652,9 @@ Resets
 
 Each reset is released synchronously to its own clock outside the block. Each
 must be held low for at least 16 cycles of its own clock and at least 16 ns.
+A forwarded clock runs for at least 16 of its cycles while ``core_rst_n`` is
+low, or its own reset is held low from before ``core_rst_n`` falls until 16
+cycles after the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +662,8 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
    * - Reset low
      - Effect
    * - ``core_rst_n``
-     - The core logic leaves reset one cycle after ``core_rst_n`` is first
-       sampled high, and the timestamp is 0 in that cycle. Every core register, table valid bit, counter, the log pointer, the
+     - The timestamp is 0 in the cycle that begins at the first rising edge of
+       ``core_clk`` that samples ``core_rst_n`` high. Every core register, table valid bit, counter, the log pointer, the
        event queue and both parsers are reset, and ``evt_valid`` is low. Both
        FIFOs are emptied and drop every beat until three forwarded-clock cycles
        after ``core_rst_n`` rises. Core registers answer ERROR until
@@ -655,12 +672,14 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
        cycle.
    * - ``m2s_rst_n``
      - The M2S capture registers and FIFO are reset and drop every beat while
-       the reset is low. The M2S parser is reset within three core cycles,
-       hunts afterwards, and M2S content counts as lost. The first beat in the
-       first ``fclk_m2s`` cycle after the release is accepted.
+       the reset is low. The M2S parser is reset within three core cycles and
+       hunts afterwards. M2S content counts as lost from the parser's reset
+       until the release, so no ORPHAN event is raised while ``m2s_rst_n`` is
+       low or for T after it rises. The first beat in the first ``fclk_m2s``
+       cycle after the release is accepted.
    * - ``s2m_rst_n``
-     - The same for S2M. Reads and writes whose responses were missed expire
-       by the timeouts.
+     - The same for S2M. S2M content counts as lost at the release. Reads and
+       writes whose responses were missed expire by the timeouts.
    * - ``hresetn``
      - ``hreadyout`` is high from the fall of ``hresetn``. The AHB slave,
        SCRATCH and the request side of the register bridge are reset at the
@@ -670,8 +689,8 @@ must be held low for at least 16 cycles of its own clock and at least 16 ns.
        Core registers and counters keep their values.
 
 A beat that reaches the pins in the three forwarded-clock cycles after
-``core_rst_n`` rises may be dropped. With framing by CRC this costs at most the
-flit it belongs to.
+``core_rst_n`` rises may be dropped. This costs the flits that those beats
+belong to and up to three more while the direction hunts.
 
 Outputs in reset
 ----------------
@@ -740,8 +759,3 @@ from a flop of the chip's reset synchronizer, free of glitches, and must also
 reset the bus master and the interconnect, or be asserted synchronously to
 ``hclk``. The timing of the path from ``hresetn`` to ``hreadyout`` is given in
 the integration notes.
-
-Release 1.0 held ``hreadyout`` high only from the first rising edge of
-``hclk`` with ``hresetn`` low. Release 1.1 adds the path from ``hresetn`` as a
-metal-only change, whose RTL and testbench changes are the patches in
-``eco/hreadyout_reset``.

@@ -150,11 +150,12 @@ order with a bypass from a pending write.
 
 The stamp counter D (16 bits) advances once in every cycle with a drain or a
 loss, and everything in that cycle takes the value from before the step. Every insert stores D in its
-request-table word. A drained entry stores the value of D at its drain. For a
+request-table word. A drained entry stores the value of D at its drain, and is
+retired when D reaches that stamp plus 2^15. For a
 DRS, the allowed signatures are the shadow signature read at the header, the
 signatures of the undrained write-buffer entries of the line, and the own and
-displaced signatures of the entries of the line drained at or after the insert
-(drain stamp minus insert stamp, modulo 2^16, below 2^15). The old value is
+displaced signatures of the unretired entries of the line drained at or after
+the insert (drain stamp minus insert stamp, modulo 2^16, below 2^15). The old value is
 unknown when the header read missed, when the loss record of the line's group
 (``line[4:0]``) or the global loss record is at or after the insert stamp, or
 when an entry of the line drained after the insert displaced nothing.
@@ -296,7 +297,9 @@ The register bridge uses a four-phase handshake. The ``hclk`` side raises a
 request with address, write flag and data, waits for the acknowledge, and
 drops the request. The core side performs the access when it sees the request
 rise and raises the acknowledge with the read data, which is stable while the
-acknowledge is high. After its own reset the core side waits for the request
+acknowledge is high. The read data has no reset, so a core reset that clears
+the acknowledge as it crosses leaves the value that the ``hclk`` side takes.
+After its own reset the core side waits for the request
 to be low before it serves one, so a request that spanned a core reset is
 never performed. The ``hclk`` side sees the core reset through a synchronizer
 and ends a waiting access with ERROR.
@@ -307,7 +310,9 @@ Resets
 Every functional flop has a synchronous reset from its own domain's reset
 input, which keeps it scan-replaceable. Every clock-gate enable includes the
 reset, so gated flops see it. The capture flops have no reset, but their
-lane gates open in reset as well. The synchronizers of the other domains' resets
+lane gates open in reset as well. The register bridge's request bundle and
+read data have no reset either, and are read only while their request or
+acknowledge is high. The synchronizers of the other domains' resets
 are listed under Crossings in the clocking page.
 
 RTL freeze
@@ -320,9 +325,6 @@ At the starting utilization of 53% on a 2:1 outline this gives a core of
 135.108 by 271.080 um and a die of 137.268 by 273.240 um (37,507 um2), as the
 floorplan page derives. After the freeze an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit.
-The one such change so far is the idle-power gating of the clocking page
-(commit 269ce90, for the idle-power miss of run 008). It adds 169 synthesized
-cells, and the netlist fills 53.0% of the frozen outline.
 
 Size
 ----
