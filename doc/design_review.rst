@@ -439,7 +439,7 @@ and the bench's reach.
        lost in the two cycles of the lookup, the check is armed, issues one
        shadow read and never starts. The only effect at the ports is a drain
        or purge that slips by a cycle or two, which the interface page leaves
-       free (a drain within 16 cycles).
+       free (a drain within a bound, not at a set cycle).
      - low
      - None in this release. The abort of an open message changes only
        timing that the specification leaves free, so no test from the

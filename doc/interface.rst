@@ -279,9 +279,11 @@ A MemWr whose body passes is tracked in the write buffer (16 entries) with its
 tag, line and signature. An NDR completes the oldest tracked write of its tag
 that has had no NDR, and is counted in NDR_MATCHED. An NDR that finds none is counted in
 NDR_ORPHANS and raises no event. A write is completed when its NDR has arrived
-and every older tracked write to its line is completed. A completed write
-drains to the shadow table within 16 core cycles when the block is otherwise
-idle. Writes to one line drain in MemWr order. A drained entry keeps the
+and every older tracked write to its line is completed. Writes to one line
+drain in MemWr order. A completed write that does not expire first drains to
+the shadow table within 3 + 4k core cycles when the block is otherwise idle,
+and within 806 + 55k core cycles under any legal load, where k is the number
+of older tracked writes to its line that have not drained. A drained entry keeps the
 signature that it displaced from the shadow table.
 
 A write tag that is used again while a write of that tag is outstanding is
