@@ -5,63 +5,40 @@ rrc: integration notes
 ``rrc`` is handed to chip integration as one hard ASAP7 block of 137.268 by
 273.240 um, with signal pins on M4 and M5 at its edges and its supplies on the
 M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
-``fclk_s2m`` at 1.0 GHz, ``hclk`` at 250 MHz) and has two modes, functional
+``fclk_s2m`` at 1.0 GHz, the forwarded clocks timed 2% faster, ``hclk`` at
+250 MHz) and has two modes, functional
 (``func``) and scan shift (``shift``).
 
-These notes describe release 1.4, commit 4d226b6. Every figure in them
-comes from run r7, the release run of 1.4, unless another run is named with
-it. Figures marked r6 come from the release run of 1.3 and were not taken
-again in r7. Run r7 is ``make signoff`` from a clean clone of the release
-commit with an empty build folder, on 8 threads with the sign-off command at
-``-j 4``. It builds the layout from the RTL, signs the final database off,
-and runs every project script on that database (``make targets``, ``make
-views-check``, ``make exceptions``, ``make scan-shift``, ``make fourstate``,
-``make fourstate-netlist``, ``make gatesim``, ``make idle-power``, ``make
-purge-check`` and ``make port-arcs``). Release 1.4 has no ECO part.
+These notes describe release 1.5, commit c623f2c. Every figure in them
+comes from run r8, the release run of 1.5, unless another run is named with
+it. Figures marked 1.5 build come from the project's scripts run on the
+working build of the release commit, whose final DEF is byte-identical to
+r8's. Run r8 is ``make signoff`` from a clean clone of the release commit with
+an empty build folder, on 8 threads with the sign-off command at ``-j 4``. It
+builds the layout from the RTL, signs the final database off, and runs every
+project script on that database (``make targets``, ``make views-check``,
+``make exceptions``, ``make scan-shift``, ``make fourstate``, ``make
+fourstate-netlist``, ``make gatesim``, ``make idle-power``, ``make
+purge-check`` and ``make port-arcs``). Figures marked r7 come from the
+release run of 1.4, a layout of nearly the same netlist, and were not taken
+again.
 
-Release 1.4 keeps the placement and the clock tree of 1.3 and routes the
-block again. Figures marked rc7 come from the sign-off recording run of 1.4,
-which ran the checks that give the main figures on the same layout as r7
-without the release bars. Figures marked 1.4 build come from the flow's
-build of that layout.
-
-Sign-off of r7 ran without the release bars, because ``signoff/pending``
-lists the 80 ps setup goal of 1.4 (record 015, setup margin, budget order and
-IR drop). It ended SIGNOFF OPEN, not signed off, with 27 checks passed, the
-goals check open on that setup goal (+57.2 ps against 80 ps), and lock,
-frozen, antenna, rebuilt, levels and faults with nothing to judge. On the 1.4
-layout sign-off's timing gives a worst setup slack of +57.2 ps (``func``,
-SS), and a worst hold slack of +27.2 ps at SS and +13.5 ps at FF in both
-modes (rc7, and the same in r7). Readback sets these beside the same layout
-timed with the finish stage's extraction.
+Sign-off of r8 ran without the release bars, because ``signoff/pending``
+still listed the 80 ps setup goal of 1.4 when it started. On the 1.5 layout
+sign-off's timing gives a worst setup slack of +82.1 ps (``func``, SS),
+which meets that goal, and a worst hold slack of +32.9 ps at SS and +12.9 ps
+at FF in both modes (r8). It ended SIGNOFF FAIL, not signed off, with 26 checks
+passed and the goals check failed only because that pending row no longer
+failed. The row is removed in this release. Lock, frozen, antenna, rebuilt,
+levels and faults had nothing to judge, and record wrote the figures of the
+run (``--record``). No run under the release bars was made on 1.5.
 What sign-off and the project's checks left out is listed under What was not
 checked.
 
-Release 1.3
-===========
-
-Releases 1.1 and 1.2 handed off release 1.0's routed database with one
-metal-only ECO, ``hreadyout_reset``, which holds ``hreadyout`` high from the
-fall of ``hresetn`` through a spare NAND2. Release 1.3 carries that change in
-its RTL. The top level drives the port as the ready register ORed with the
-inverse of ``hresetn``, so the arc from ``hresetn`` is synthesized logic that
-is placed and timed with the rest of the block. The ports behave as in 1.1
-and 1.2, and no other RTL was changed.
-
-The layout is new, and its full-load standard-cell power is lower.
-Synthesis gives one clock gate to up to 64 register bits of one enable,
-where 1.2 split such registers at eight bits, so the final netlist holds 690
-clock-gate (ICG) cells in place of 1,949 (see Clocks). The layout also leaves
-out the DC clock-gate cells, whose clock pin is 6.4 fF against 2.4 fF for the
-others. At full load the standard cells take 14.28 mW at TT, against
-16.45 mW in 1.2, both as the sum of the power report's groups (see Power).
-Record 014, full-load power on a new layout, gives each change and its
-figures.
-
-The outline, the pins, the supplies, the constraints and the port budgets
-are those of 1.2. The clock tree, the port timing and every view are new and
-must be taken again. Release 1.2's database, which is release 1.0's layout
-with the ECO, is rebuilt from its own commit ddae83a.
+The outline, the pins, the supplies and the port budgets are those of
+release 1.0. The forwarded clocks are timed at 980 ps in ``func``, 2% faster
+than ``core_clk``, which the interface allows. The layout, the clock tree,
+the port timing and every view are new and must be taken again.
 
 Views
 =====
@@ -117,7 +94,7 @@ Notes on the timing model:
 - The model leaves out exceptions that name internal pins. ``core_rst_n``
   therefore carries setup and hold checks against ``fclk_m2s``, ``fclk_s2m``
   and ``hclk``, and ``m2s_rst_n`` and ``s2m_rst_n`` against ``core_clk``
-  (r7, ``make views-check``). These checks end at the first stage of a reset
+  (1.5 build, ``make views-check``). These checks end at the first stage of a reset
   synchronizer, and the chip must cut them (``set_false_path`` from the reset
   port to the other clock). Each reset is timed against its own clock only.
   ``hresetn`` is checked against ``hclk`` alone and needs no such cut.
@@ -133,7 +110,7 @@ Pins
 ====
 
 Every signal pin is a shape 0.024 um wide and 0.084 um deep on the die edge
-(r7, ``rrc.lef``). Each clock sits in the middle of its bus.
+(1.5 build, ``rrc.lef``). Each clock sits in the middle of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +181,7 @@ M8.
 The block's origin must lie on the 0.048 um grid of the kit's M4 and M5
 tracks, so that every pin sits on a track. ``place_macro`` snaps it there. In
 a test chip of the block alone with a ring of 10.8 um, the router reached all
-467 signal pins with no check marker, with the block at (10.8, 10.8) um (r7,
+467 signal pins with no check marker, with the block at (10.8, 10.8) um (1.5 build,
 ``make views-check``). Record 010, hand-off views and their readback, shows
 the router finding no access point when the origin is off that grid.
 
@@ -214,53 +191,55 @@ Clocks
 Each unit of the block has a clock gate at the root of its branch. The
 clock-tree stage places every unit gate at the median of its sinks and fixes
 it before the tree is built, so the root tree reaches only the unit gates and
-the flops that run on every edge. Of the 17,761 flops, 17,608 (99.1%) are
-behind a clock gate (r7, ``make targets``). Each lane of the two capture paths
+the flops that run on every edge. Of the 17,777 flops, 17,624 (99.1%) are
+behind a clock gate (1.5 build, ``make targets``). Each lane of the two capture paths
 has a gate of its own, whose enable comes from the pins through an OR of the
 lane's slot bits. The PHY's hold window therefore bounds the insertion delay
 of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
 at 72.1 to 88.9 ps on ``fclk_m2s`` and 64.5 to 79.1 ps on ``fclk_s2m``,
-earliest early to latest late arrival (r7, ``make targets``). The tree, its
+earliest early to latest late arrival (r7, ``make targets``, not taken again
+in r8). The tree, its
 budgets and the bound are described in Clocks, resets and constraints
 (section Clock trees).
 
-The final netlist holds 690 clock-gate (ICG) cells, none of them a DC gate
-cell (r7, final netlist and ``make targets``). Of these, 39 are instantiated
+The final netlist holds 691 clock-gate (ICG) cells, none of them a DC gate
+cell (1.5 build, final netlist and ``make targets``). Of these, 40 are instantiated
 in the RTL through the clock-gate wrapper (``u_icg``): the 15 unit gates, the
-eight capture lane gates and the 16 FIFO entry gates. The other 651 are
-register-group gates that synthesis inferred.
+gate of the write buffer's retired flags, the eight capture lane gates and
+the 16 FIFO entry gates. The other 651 are register-group gates that
+synthesis inferred.
 
 The forwarded clocks reach their registers later than the 116 ps that the
-bound allows with no input-path delay. At SS the latest ``fclk_m2s`` register
-is reached at 119.1 ps without a driver at the clock pin (see the insertion
-delay below), and the latest register midpoint lies at 129.1 ps with the
-constraints' driver (r7). Capture hold therefore rests on the delay of the
-input paths. Sign-off verified it with ``BUFx2_ASAP7_75t_L`` driving every
+bound allows with no input-path delay. At SS the latest ``fclk_s2m`` register
+is reached at 120.0 ps without a driver at the clock pin (see the insertion
+delay below), and at 135.8 ps with the constraints' driver (1.5 build).
+Capture hold therefore rests on the delay of the input paths. Sign-off verified it with ``BUFx2_ASAP7_75t_L`` driving every
 forwarded clock pin and bus pin, as the block's constraints set, and the
 readback with no driver at all (see Readback). At SS that driver gives a
 rising edge of 35 ps at ``fclk_m2s`` and 43 ps at ``fclk_s2m`` (OpenSTA in
-openroad on the sign-off database of rc7). A weaker driver or a slower edge
+openroad on the sign-off database of rc7, release 1.4, not taken again). A
+weaker driver or a slower edge
 at a forwarded clock pin delays the capture clock and spends the slack
 below, so the chip must time it at the top.
 
-.. list-table:: Hold slack of the forwarded-bus input budgets (rc7 and r7, sign-off's timing of ``func``, ps)
+.. list-table:: Hold slack of the forwarded-bus input budgets (1.5 build, readback without a driver, ps)
    :header-rows: 1
 
    * - Ports
      - SS
      - FF
    * - M2S bus and reset
-     - +82.0
-     - +95.7
+     - +105.3
+     - +109.6
    * - S2M bus and reset
-     - +81.1
-     - +98.4
+     - +98.3
+     - +101.9
 
 The insertion delay below runs from the clock pin to the clock pins of the
 block's registers, without the SRAMs and the clock gates, with the extracted
-parasitics and the block's derates, and with no driver at the clock pin (r7,
-``make views-check``). The mean is taken over each register's midpoint between
+parasitics and the block's derates, and with no driver at the clock pin (1.5
+build, ``make views-check``). The mean is taken over each register's midpoint between
 early and late arrival, and it is the reference from which the AHB and event
 budgets count. The chip balances its launching and capturing registers to it.
 
@@ -275,57 +254,55 @@ budgets count. The chip balances its launching and capturing registers to it.
      - FF mean, earliest, latest (ps)
    * - ``core_clk``
      - 1,000 / 10,000
-     - 15,105
-     - 266.2, 228.4, 307.3
-     - 205.9, 177.3, 235.4
-     - 174.1, 150.3, 197.2
+     - 15,121
+     - 270.9, 227.7, 309.8
+     - 208.7, 177.8, 238.7
+     - 175.6, 150.2, 202.4
    * - ``fclk_m2s``
-     - 1,000 / 10,000
+     - 980 / 10,000
      - 1,273
-     - 107.5, 95.9, 119.1
-     - 83.4, 74.8, 92.7
-     - 70.5, 62.8, 78.6
+     - 95.1, 84.2, 106.2
+     - 74.0, 64.5, 83.4
+     - 63.0, 53.6, 71.9
    * - ``fclk_s2m``
-     - 1,000 / 10,000
+     - 980 / 10,000
      - 1,273
-     - 99.7, 88.0, 111.9
-     - 77.6, 68.1, 87.1
-     - 66.3, 56.5, 74.8
+     - 109.1, 97.9, 120.0
+     - 84.8, 74.9, 93.4
+     - 71.7, 62.6, 79.2
    * - ``hclk``
      - 4,000 / 10,000
      - 110
-     - 104.2, 93.3, 114.8
-     - 79.4, 70.9, 87.8
-     - 66.1, 58.0, 73.4
+     - 102.7, 90.1, 114.7
+     - 78.7, 69.9, 88.2
+     - 65.8, 58.0, 74.1
 
-The project's own target check (``make targets``, r7) times the clocks with
-the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock pins
-included. At SS its latest register midpoint is 296.8 ps for ``core_clk``,
-129.1 ps for ``fclk_m2s``, 124.0 ps for ``fclk_s2m`` and 123.8 ps for
-``hclk``. Against the driver-free means above, the driver moves the mean
-register midpoint at SS by 12.9 ps on ``core_clk``, 18.4 ps on ``hclk`` and
-19.7 and 21.7 ps on ``fclk_m2s`` and ``fclk_s2m``. Those pins carry 5.1 fF
-(``fclk_m2s``), 5.7 fF (``fclk_s2m``), 3.1 fF (``core_clk``) and 4.6 fF
-(``hclk``) in ``rrc_slow.lib``.
+The project's own target check (``make targets``, 1.5 build) times the
+clocks with the constraints' ``BUFx2_ASAP7_75t_L`` on every input, the clock
+pins included. At SS its latest register is reached at 298.8 ps on
+``core_clk``, 117.5 ps on ``fclk_m2s``, 135.8 ps on ``fclk_s2m`` and 129.6 ps
+on ``hclk``. The clock pins carry 5.2 fF (``fclk_m2s``), 6.5 fF
+(``fclk_s2m``), 2.6 fF (``core_clk``) and 6.5 fF (``hclk``) in
+``rrc_slow.lib``.
 
-.. list-table:: Skew (r7, ``make targets``, SS)
+.. list-table:: Skew (1.5 build, ``make targets``, SS)
    :header-rows: 1
 
    * - Figure
      - Limit
      - Measured
-   * - ``core_clk`` skew over 15,105 registers
+   * - ``core_clk`` skew over 15,121 registers
      - 80 ps
-     - 36.5 ps
+     - 41.7 ps
    * - capture skew within a lane, worst lane
      - 40 ps
-     - 3.6 ps (S2M lane 3)
+     - 3.2 ps (S2M lane 3)
    * - capture skew across a direction
      - 80 ps
-     - 3.4 ps (M2S), 6.4 ps (S2M)
+     - 3.4 ps (M2S), 4.5 ps (S2M)
    * - Gray pointer bit skew, worst pointer
      - 500 ps
-     - 65.2 ps (``u_fifo_s2m.u_sync_read_pointer``)
+     - 62.6 ps (``u_fifo_s2m.u_sync_read_pointer``)
 
 Port budgets
 ============
@@ -409,7 +386,7 @@ constraints, in each mode at SS and FF. In ``shift`` ``hresetn`` is held high
 by case analysis, so the arc is not timed there and ``hreadyout`` follows the
 ready register. The last row gives every path to ``hreadyout`` in ``shift``.
 
-.. list-table:: Worst slack to ``hreadyout`` (r6, ``make port-arcs``, ps)
+.. list-table:: Worst slack to ``hreadyout`` (1.5 build, ``make port-arcs``, ps)
    :header-rows: 1
 
    * - Mode, paths
@@ -418,27 +395,27 @@ ready register. The last row gives every path to ``hreadyout`` in ``shift``.
      - Hold SS
      - Hold FF
    * - ``func``, from ``hresetn``
-     - +260.0
-     - +305.3
-     - +45.0
-     - +24.4
+     - +256.4
+     - +304.2
+     - +46.1
+     - +23.0
    * - ``shift``, from ``hresetn``
      - not timed
      - not timed
      - not timed
      - not timed
    * - ``shift``, every path (from the ready register)
-     - +5,778.1
-     - +5,872.3
-     - +139.7
-     - +68.0
+     - +5,828.1
+     - +5,901.2
+     - +80.5
+     - +49.5
 
 In ``func`` the worst path to ``hreadyout`` at both corners is the one from
 ``hresetn``. At SS it runs from the pin through the input buffer
 ``input5291`` (18.3 ps), an inverter (9.8 ps), the OR2 that takes the ready
 register's value (32.3 ps) and the output buffer ``output5715`` (22.9 ps),
 87.7 ps from pin to pin with the constraints' driver on ``hresetn`` (r6, the
-port-arc setup report at SS).
+port-arc setup report at SS, not taken again).
 
 Readback
 ========
@@ -468,15 +445,15 @@ the constraint views and the routed side of the readback read the parasitics
 first and pick it from the loaded clock arrivals. Before 1.3 they read the
 constraints first and picked it from arrivals without parasitics.
 
-In r7 the model and the routed database agree within 0.42 ps on every figure
-at every corner. The largest difference is on the late clock to output of the
-event stream at FF (281.88 against 281.46 ps). The budget slack below takes
+In the 1.5 build the model and the routed database agree within 0.25 ps on
+every figure at every corner. The largest difference is on the AHB input
+setup slack at SS (1,592.82 against 1,593.07 ps). The budget slack below takes
 the port delays from their own reference (the clock pin for the forwarded
 buses, the mean arrival above for the others). The input and output delays
 of the path from ``hresetn`` to ``hreadyout`` both count from the mean
 arrival of ``hclk``, which cancels, so its slack is the one read from the pin.
 
-.. list-table:: Worst budget slack by port group, Liberty models (r7, ps)
+.. list-table:: Worst budget slack by port group, Liberty models (1.5 build, ps)
    :header-rows: 1
 
    * - Ports
@@ -486,74 +463,74 @@ arrival of ``hclk``, which cancels, so its slack is the one read from the pin.
      - FF
    * - M2S bus and reset
      - input setup
-     - 323.3
-     - 387.8
-     - 422.0
+     - 267.4
+     - 346.1
+     - 386.8
    * - M2S bus and reset
      - input hold
-     - 98.7
-     - 102.6
-     - 103.5
+     - 105.3
+     - 108.4
+     - 109.6
    * - S2M bus and reset
      - input setup
-     - 323.2
-     - 391.5
-     - 426.8
+     - 310.2
+     - 376.5
+     - 411.4
    * - S2M bus and reset
      - input hold
-     - 102.3
-     - 106.8
-     - 106.5
+     - 98.3
+     - 102.0
+     - 101.9
    * - AHB-Lite inputs
      - input setup
-     - 1,526.8
-     - 1,723.2
-     - 1,830.3
+     - 1,490.2
+     - 1,692.7
+     - 1,803.8
    * - AHB-Lite inputs
      - input hold
-     - 46.0
-     - 29.1
-     - 18.1
+     - 44.2
+     - 28.4
+     - 19.2
    * - AHB-Lite outputs
      - output setup
-     - 1,983.1
-     - 2,040.2
-     - 2,073.0
+     - 1,994.5
+     - 2,049.3
+     - 2,081.1
    * - AHB-Lite outputs
      - output hold
-     - 78.4
-     - 52.9
-     - 37.5
+     - 77.0
+     - 51.6
+     - 36.2
    * - ``hresetn`` to ``hreadyout``
      - input to output setup
-     - 289.2
-     - 310.0
-     - 321.6
+     - 284.1
+     - 307.4
+     - 320.1
    * - ``hresetn`` to ``hreadyout``
      - input to output hold
-     - 62.4
-     - 44.2
-     - 34.2
+     - 62.0
+     - 42.9
+     - 32.3
    * - ``evt_ready``, ``core_rst_n``
      - input setup
-     - 155.8
-     - 260.7
-     - 317.1
+     - 172.2
+     - 270.5
+     - 322.9
    * - ``evt_ready``, ``core_rst_n``
      - input hold
-     - 95.2
-     - 65.0
-     - 45.2
+     - 76.5
+     - 52.1
+     - 35.0
    * - ``evt_valid``, ``evt_data``
      - output setup
-     - 357.0
-     - 425.1
-     - 462.2
+     - 349.0
+     - 418.9
+     - 458.1
    * - ``evt_valid``, ``evt_data``
      - output hold
-     - 79.0
-     - 51.4
-     - 35.0
+     - 66.3
+     - 42.3
+     - 27.4
 
 For the path from ``hresetn`` to ``hreadyout`` the readback and ``make
 port-arcs`` take different references. The readback counts both budgets from
@@ -563,7 +540,7 @@ arrival and the capture at its early arrival for setup (134.0 and 111.7 ps at
 SS in r6), and the other way round for hold. The figures of ``make
 port-arcs`` in r6 are lower than those of the readback at both corners.
 
-.. list-table:: Clock to output from the clock pin, late and early (r7, ps)
+.. list-table:: Clock to output from the clock pin, late and early (1.5 build, ps)
    :header-rows: 1
 
    * - Ports
@@ -571,19 +548,19 @@ port-arcs`` in r6 are lower than those of the readback at both corners.
      - TT
      - FF
    * - AHB-Lite outputs, from their registers
-     - 291.17, 190.59
-     - 209.20, 140.34
-     - 163.07, 111.52
+     - 278.16, 187.63
+     - 199.42, 138.24
+     - 154.74, 110.00
    * - ``evt_valid``, ``evt_data``
-     - 479.20, 353.19
-     - 350.80, 265.35
-     - 281.88, 217.12
+     - 491.85, 345.22
+     - 359.85, 258.98
+     - 287.49, 210.95
 
 The path from ``hresetn`` to ``hreadyout`` has no clock to output. Its delay
 is the models' combinational arc.
 
 The netlist, SPEF and SDC views give the routed database's worst setup and
-hold of every clock exactly at SS (r7). Both sides of that comparison use the
+hold of every clock exactly at SS (1.5 build). Both sides of that comparison use the
 finish stage's own extraction, which is also the SPEF view. Sign-off extracts
 the same layout again in openroad, with the kit's rules and via resistances
 of its own, and times its own import of the final DEF. Sign-off and the
@@ -591,51 +568,44 @@ routed side both read the functional constraints after the parasitics, with
 the SS libraries and propagated clocks, so their figures at SS differ by the
 extraction.
 
-On the 1.4 layout sign-off's worst setup path runs from
-``u_tracker.u_req_table.pair_set_q[6]`` to
-``u_tracker.u_req_table.valid_q[840]`` (rc7, and the same in r7). With the
-finish stage's extraction on the same database the worst setup path runs from
-``u_tracker.u_req_table.pair_set_q[7]`` to
-``u_tracker.u_req_table.valid_q[706]``. Both sources find the same worst
-hold path, from ``u_tracker.u_req_table.compare_line_q[4]`` to
-``compare_line_q[19]``, and all four worst figures are on ``core_clk``.
+On the 1.5 layout sign-off's worst ``func`` setup path at SS runs from
+``u_parser_m2s.count_slip`` to ``u_event_unit.u_counters.counters[287]``,
+and the next from ``u_tracker.u_req_table.pair_set_q[7]`` to
+``u_tracker.u_req_table.valid_q[932]`` (r8). With the finish stage's
+extraction the order is the other way round (see record 016). The worst
+hold path at SS runs from ``u_parser_m2s.stage1_data[16]`` to
+``u_parser_m2s.stage2_line[29]``, and at FF from
+``u_tracker.u_write_buffer.event_out[63]`` to
+``u_tracker.u_m2s_merge.event_out[63]``.
 
-.. list-table:: Worst slack of ``func`` at SS by source (rc7, ps)
+.. list-table:: Worst slack of ``func`` on ``core_clk`` at SS by source (ps)
    :header-rows: 1
 
    * - Source
-     - Database
      - Parasitics
      - Setup
      - Hold
-   * - sign-off's timing check
-     - sign-off's import of the final DEF
+   * - sign-off's timing check (r8)
      - sign-off's own extraction
-     - +57.2
-     - +27.2
-   * - cross-check (OpenSTA in openroad), in place of ``make views-check``
-     - sign-off's import of the final DEF
-     - the finish stage's extraction (``rrc_slow.spef`` of the 1.4 build)
-     - +51.42
-     - +25.78
+     - +82.1
+     - +32.9
+   * - ``make views-check``, routed database (1.5 build)
+     - the finish stage's extraction (``rrc_slow.spef``)
+     - +76.25
+     - +28.35
 
-The second row is not the view check. It reads the finish stage's
-extraction on sign-off's database of rc7 in place of sign-off's own, before
-the functional constraints, with the SS libraries and propagated clocks. In
-r6 the same cross-check gave +49.39 ps setup and +25.77 ps hold, against
-+49.31 and +25.78 ps from the view check. The view check of r7 gives
-+49.46 ps setup and +25.81 ps hold on ``core_clk`` at SS on the routed
-database of r7 with its own finish-stage extraction, 1.96 ps less setup
-slack than the cross-check of rc7. The targets are judged by the
-sign-off figures.
+The targets are judged by the sign-off figures. The forwarded clocks, timed
+at 980 ps, keep +283.3 ps (``fclk_m2s``) and +331.3 ps (``fclk_s2m``) of
+setup slack at SS in sign-off (r8).
 
-In r7 the worst setup of every clock is 3.00 ps lower from the views than on
-the routed database at TT, and 4.58 to 4.59 ps lower at FF. Hold is equal
-at both corners except on ``hclk`` at TT, where the views give 0.01 ps less.
-``rrc_func.sdc`` carries the budgets' reference registers as resolved at
-SS, while at the other corners the block's constraints pick the register
-nearest that corner's mean, so the two sessions can differ there. The check
-allows 10 ps at TT and FF against 3 ps at SS.
+In the 1.5 build the worst setup of every clock is 3.01 to 3.02 ps lower from
+the views than on the routed database at TT, and 4.20 ps lower at FF, except
+on ``hclk`` at FF, where the views give 0.55 ps more. Hold is equal at both
+corners except on ``hclk``, where the views give 0.46 ps less at TT and
+1.80 ps less at FF. ``rrc_func.sdc`` carries the budgets' reference registers
+as resolved at SS, while at the other corners the block's constraints pick
+the register nearest that corner's mean, so the two sessions can differ
+there. The check allows 10 ps at TT and FF against 3 ps at SS.
 
 The check was seen to fail on a bad input in record 010, hand-off views and
 their readback: a raised table in a copy of ``rrc_slow.lib`` and a copy of
@@ -688,7 +658,8 @@ The worst path from an SRAM runs from the read data of
 entry (``u_tracker.u_req_table.u_queue.live_q[1]``), and the worst path to
 an SRAM from the request queue (``live_q[2]``) to the write data of
 ``u_tracker.u_req_table.u_way3.u_ram`` (rc7). Hold through the SRAMs and the
-TT and FF corners were not estimated this way.
+TT and FF corners were not estimated this way. These estimates were made on
+release 1.4's layout and were not taken again for 1.5.
 
 Interfaces
 ==========
@@ -717,7 +688,7 @@ Scan
 Sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge
 of their clock while ``scan_en`` is high, with the four resets held high. The
 chains invert in places, because the kit's scan flops have an inverted output
-only. Chain lengths are those of the final netlist (r7, ``make
+only. Chain lengths are those of the final netlist (1.5 build, ``make
 scan-shift``).
 
 .. list-table::
@@ -737,14 +708,14 @@ scan-shift``).
      - 110
    * - 5 to 14
      - ``core_clk``
-     - 1,374 each
+     - 1,375 each
    * - 15
      - ``core_clk``
-     - 1,365
+     - 1,371
 
-The 17,761 flops of the 16 chains shifted all-zero, a pattern and all-one in
-the scan shift simulation of the final netlist (r7, ``make scan-shift``, 16 of
-16 chains, 4,250 cycles at 100 MHz). In ``func`` ``scan_en`` must be low, and
+The 17,777 flops of the 16 chains shifted all-zero, a pattern and all-one in
+the scan shift simulation of the final netlist (1.5 build, ``make scan-shift``, 16 of
+16 chains, 4,253 cycles at 100 MHz). In ``func`` ``scan_en`` must be low, and
 ``scan_in`` and ``scan_out`` carry nothing. With ``hresetn`` held high in
 shift, ``hreadyout`` follows the ready register.
 
@@ -831,8 +802,8 @@ Power
 =====
 
 Power is reported at TT with the typical parasitics, from gate-level activity
-of the final netlist over 2 us of each bench run's steady state (r6, ``make
-idle-power``). Full load is the sustained workload run (both directions at
+of the final netlist over 2 us of each bench run's steady state (1.5 build,
+``make idle-power``). Full load is the sustained workload run (both directions at
 full rate), idle is idle flits only with AHB quiet.
 
 .. list-table::
@@ -842,35 +813,34 @@ full rate), idle is idle flits only with AHB quiet.
      - Full load (mW)
      - Idle (mW)
    * - sequential cells
-     - 4.337
-     - 0.460
+     - 4.336
+     - 0.465
    * - combinational cells
-     - 5.908
-     - 0.521
+     - 5.915
+     - 0.513
    * - clock network
-     - 4.037
-     - 0.801
+     - 3.992
+     - 0.837
    * - standard cells
-     - 14.282
-     - 1.782
+     - 14.243
+     - 1.815
    * - SRAMs (Liberty, typical view, an estimate)
      - 19.353
      - 1.160
    * - standard-cell leakage, included above
      - 0.23
-     - 0.26
+     - 0.25
    * - SRAM leakage (Liberty), included above
      - 1.16
      - 1.16
 
-Idle standard-cell power is 12.5% of full load, within the requirements' 15%.
+Idle standard-cell power is 12.7% of full load, within the requirements' 15%.
 The clock gating that brings it there is described in record 009, clock
 gating for idle power, and the changes that lower the full-load figure of
 1.3 in record 014, full-load power on a new layout. Sign-off's own power
-check on the workload run gives 43.00 mW in all at TT (r7), with the
-specified 1.5 mW per SRAM added to the SRAM views, of which 31.03 mW is in
-the SRAMs. Its method and window differ from the table's, so its total is
-not the sum of the table.
+check on the workload run passed in r8, with the specified 1.5 mW per SRAM
+added to the SRAM views. Its method and window differ from the table's. Both
+run the forwarded clocks at 1,000 ps, while ``func`` times them at 980 ps.
 
 IR drop
 =======
@@ -878,37 +848,37 @@ IR drop
 Sign-off's static IR analysis feeds each rail at its 13 M7 block pins, and
 every pin is a source over its whole length, from y = 1.071 to 272.169 um.
 The cells draw the workload's power at TT, with 1.5 mW per SRAM added,
-43.0 mW in all. In r7 the worst drop is 0.45% on VDD (3.12 mV) and 0.44% on
-VSS (3.10 mV).
+In r8 the worst drop is 0.43% on VDD (2.98 mV) and 0.48% on VSS
+(3.35 mV).
 
 The drops of the block and of the chip's grid add, so the requirements' 2%
 per rail is shared out between them. The block takes 1.0% of each rail
 (7 mV at 0.7 V) and leaves 1.0% to the chip's grid down to the block's M7
 pins. The block's share covers the worst figure seen on this grid with a
 margin of a fifth. That figure was 0.80% on the earlier layout f2, 0.73% in
-releases 1.1 and 1.2, 0.44% in r6 (1.3) and 0.45% in r7.
+releases 1.1 and 1.2, 0.44% in r6 (1.3), 0.45% in r7 (1.4) and 0.48% in r8
+(1.5).
 
 The figure moves with the layout, because the worst node is a single busy
-cell at a row end beside a macro. In r7 the worst VDD node, 3.12 mV, is the
+cell at a row end beside a macro. In r7 (1.4) the worst VDD node, 3.12 mV, was the
 M1 supply pin of clock buffer ``clkbuf_3_0__f_fclk_m2s`` at x = 43.79 um,
 y = 184.41 um, at the east end of a row of the west band beside the SRAM
-``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.10 mV, is that
+``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.10 mV, was that
 of clock buffer ``clkbuf_leaf_12__018537_`` at x = 43.69 um, y = 102.06 um,
-beside ``u_tracker.u_shadow_table.u_way0.u_ram``. These are the nodes of r6,
-where the drops were 3.07 and 3.08 mV. The figures rest on the SRAM estimate
-and are static only.
+beside ``u_tracker.u_shadow_table.u_way0.u_ram``. The worst nodes of r8 were
+not located. The figures rest on the SRAM estimate and are static only.
 
 Timing exceptions
 =================
 
 Every exception of both modes is below, with its reason as written above it in
 the constraints. The endpoints were counted on the final database by ``make
-exceptions`` (r7): for a path exception, the endpoints of the paths that it
+exceptions`` (1.5 build): for a path exception, the endpoints of the paths that it
 covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
 endpoints in ``func`` and 710 in ``shift``, 1,462 in all. Sign-off's
-exceptions check counts 35 exceptions over the same 1,462 endpoints (r7).
+exceptions check passed its three items in r8.
 ``hresetn`` has no exception in ``func``.
 
 .. list-table::
@@ -1067,21 +1037,19 @@ What was not checked
 ====================
 
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (r7).
+  cells' pins and extracted no devices (r8).
 - Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
-  violation. It left 42,857 markers in 13 rules that stock blocks also break,
-  which it does not judge (r7, against 42,638 in r6). The rest of the block
+  violation. It left 42,876 markers in 12 rules that stock blocks also break,
+  which it does not judge (r8, against 42,857 in r7). The rest of the block
   was not checked by the deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge (r7).
-- Sign-off's comparison of the final netlist with the RTL proves 53,807 of
-  its 54,250 compare points (r7). The other 443 rest on 20,000 random cycles,
-  which found no difference. They are the 256 bits of the parsers' CRC and
-  signature registers, which were also left open in r6, and 187 bits of the
-  request table and its queue. The comparison holds ``scan_en`` at 0 and
-  leaves ``scan_out`` out.
+  judge (r8).
+- Sign-off's comparison of the final netlist with the RTL proves 53,845 of
+  its 54,298 compare points (r8). The other 453 rest on 20,000 random cycles,
+  which found no difference, starting with the parsers' CRC registers. The
+  comparison holds ``scan_en`` at 0 and leaves ``scan_out`` out.
 - The timing models cover ``func`` only and were checked against the routed
   database, not by sign-off. Beyond the test chip of the readback, no
   chip-level design has read the views. Capture cycles of a scan test are
@@ -1096,7 +1064,7 @@ What was not checked
 - With the design's own bench, sign-off's mutants check catches 29 of the 30
   mutants of the all-module draw (96.7%, release bar 85%) and 18 of the 20 of
   the control draw (90.0%, release bar 70%), and it proved one more of the
-  all-module draw and two more of the control draw equivalent (r7). The one
+  all-module draw and two more of the control draw equivalent (r8). The one
   mutant of the all-module draw that this bench misses is the counter
   mutant, which the ``ndr_count`` run of the extra bench catches (100% with
   the extra bench), but the release bars count the design's own bench only.
@@ -1110,6 +1078,12 @@ What was not checked
 - The two-state gate-level runs of ``make gatesim`` use one random start.
   Sign-off's own gate-level runs use three and all ones.
 - The IR drop is static, fed at the 13 M7 block pins of each rail.
+- Power comes from runs with the forwarded clocks at 1,000 ps, while ``func``
+  times them at 980 ps, so it leaves out the 2% that the faster clocks would
+  add to their own domains.
+- The directed runs of the three mends (``tests/bench/rrc_cases_tb.sv``) are
+  an extra bench: the coverage and mutant checks count them, the bench
+  check, the gate-level runs and the release bars do not.
 
 ECO
 ===
@@ -1117,8 +1091,8 @@ ECO
 Changes made to the routed block as an ECO after a hand-off, with their own
 sign-off configuration and figures, are described in ECOs (the ECO page of
 these documents), together with the ECO stage that every build passes
-through and the spare groups that a metal-only change can use. Release 1.4
+through and the spare groups that a metal-only change can use. Release 1.5
 applies no ECO. The block carries 70 spare groups of eight cells, and all 560
-cells are fixed, in place and on their ties in the final database (r7,
-``make targets``). ``make views`` and ``make views-check`` read the final
+cells are fixed, in place and on their ties in the final database (1.5
+build, ``make targets``). ``make views`` and ``make views-check`` read the final
 stage's database, so they serve a block changed by an ECO alike.

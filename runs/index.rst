@@ -436,3 +436,69 @@ area reported by the stage. Records of the runs are beside this file.
      - 94,736 after routing, 65,785 synthesized
      - 14,289 cells, die 37,507
      - 015
+   * - l8a
+     - 9700db5 to 0f2f209 (mended RTL, forwarded clocks at 980 ps)
+     - GDS; ECO passes it through
+     - +34.3 (flow, SS)
+     - 0
+     - +11.8 (flow, FF), +27.4 (SS)
+     - 0
+     -
+     - 72,601 synthesized
+     - 17,983.8 synthesized
+     - 016
+   * - l8b
+     - b7c2be3 (retire flags by an equality compare)
+     - GDS and views; ECO passes it through; 19.63 mW at full load
+     - +35.7 (flow, SS)
+     - 0
+     - +12.6 (flow, FF), +31.5 (SS)
+     - 0
+     -
+     - 72,601 synthesized
+     - 17,983.8 synthesized
+     - 016
+   * - s8-2, s8-3
+     - b7c2be3, place_seed 2 and 3
+     - seed 2: global route with 1 overflowed gcell edge (stopped); seed 3: final
+     - +38.6 (seed 3, flow, SS)
+     - 0
+     - +15.7 (seed 3, flow, FF)
+     - 1 edge (seed 2), 0 (seed 3)
+     -
+     - 72,601 synthesized
+     -
+     - 016
+   * - y14, y8, y8c
+     - 17c44cd (1.4 RTL), HEAD with the forwarded clocks at 1,000 ps, HEAD with clock groups
+     - synthesis alone: 651, 651 and 292 inferred clock gates
+     -
+     -
+     -
+     -
+     -
+     - 65,794, 66,844, 71,403
+     - 17,427.7, 17,507.5, 17,923.4
+     - 016
+   * - t8-2, t8-3
+     - c623f2c, place_seed 2 and 3
+     - final; ECO passes both through
+     - +59.8 (seed 2), +104.3 (seed 3) (flow, SS)
+     - 0
+     - +6.9 and +14.6 (flow, FF)
+     - 0
+     -
+     - 66,844 synthesized
+     - 17,507.5 synthesized
+     - 016
+   * - r8
+     - c623f2c
+     - release run of 1.5 with --record: flow to GDS and views, whole sign-off without the release bars, FAIL only on the stale pending row of the met setup goal (26 passed; mutants 30 of 30, 18 of 20); project scripts still running at commit, all passed on the byte-identical working build
+     - +82.1 (sign-off, SS); +76.2 (flow)
+     - 0
+     - +12.9 (FF), +32.9 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 95,340 after routing, 66,835 synthesized
+     - 14,365 cells, die 37,507
+     - 016
