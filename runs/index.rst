@@ -493,7 +493,7 @@ area reported by the stage. Records of the runs are beside this file.
      - 016
    * - r8
      - c623f2c
-     - release run of 1.5 with --record: flow to GDS and views, whole sign-off without the release bars, FAIL only on the stale pending row of the met setup goal (26 passed; mutants 30 of 30, 18 of 20); project scripts still running at commit, all passed on the byte-identical working build
+     - release run of 1.5 with --record: flow to GDS and views, whole sign-off without the release bars, FAIL only on the stale pending row of the met setup goal (26 passed; mutants 30 of 30, 18 of 20); every project script passed (also on the byte-identical working build); 11,789 s in all
      - +82.1 (sign-off, SS); +76.2 (flow)
      - 0
      - +12.9 (FF), +32.9 (SS)
