@@ -85,16 +85,10 @@ nets, and ``make targets`` accepts exactly those off their tie.
 ECOs
 ====
 
-.. list-table::
-   :header-rows: 1
-
-   * - Folder
-     - Change
-     - Release
-   * - ``hreadyout_reset``
-     - ``hreadyout`` high from the fall of ``hresetn``, on one spare NAND2
-       (metal only)
-     - 1.1
+No ECO is open: the current layout is built from the RTL, and ``eco/`` holds
+no folder. ECOs that an earlier release needed and the current layout does
+not are kept in ``retired/``, whose page names the commit at which each one
+runs.
 
 Sign-off
 ========
