@@ -502,3 +502,14 @@ area reported by the stage. Records of the runs are beside this file.
      - 95,340 after routing, 66,835 synthesized
      - 14,365 cells, die 37,507
      - 016
+   * - r9
+     - cd28f19
+     - release run of 1.5 under the release bars: flow to GDS and views (final DEF byte-identical to r8's), SIGNOFF PASS with 28 checks passed and figures equal to the record (mutants 29 of 30, 18 of 20 and coverage 99.3%, 97.9% by the design's own bench); every project script passed; 5,758 s in all
+     - +82.1 (sign-off, SS); +76.2 (flow)
+     - 0
+     - +12.9 (FF), +32.9 (SS)
+     - 0
+     - 0 router violations, 0 DRC
+     - 95,340 after routing, 66,835 synthesized
+     - 14,365 cells, die 37,507
+     - 017
