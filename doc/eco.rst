@@ -39,7 +39,7 @@ views.
 
 A metal-only ECO keeps the base layers as well: every cell, filler and tap
 stays in place, and only the wiring of the nets that the change needs is
-routed again, with every other net's wiring held as released. The first such
-ECO, ``hreadyout_reset`` (release 1.1), wires one spare NAND2 in and adds a
-combinational arc from ``hresetn`` to ``hreadyout``, so the Liberty views of
-1.1 carry a timing arc that those of 1.0 do not.
+routed again, with every other net's wiring held as released. No ECO is open. The
+one such ECO that a release used, ``hreadyout_reset``, is kept in
+``retired/`` with the commit at which it runs; its arc from ``hresetn`` to
+``hreadyout`` is now built from the RTL.

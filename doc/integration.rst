@@ -9,29 +9,29 @@ M7 straps. It runs on four asynchronous clocks (``core_clk``, ``fclk_m2s`` and
 250 MHz) and has two modes, functional
 (``func``) and scan shift (``shift``).
 
-These notes describe release 1.5, commit c623f2c. Every figure in them
-comes from run r8, the release run of 1.5, unless another run is named with
-it. Figures marked 1.5 build come from the project's scripts run on the
-working build of the release commit, whose final DEF is byte-identical to
-r8's. Run r8 is ``make signoff`` from a clean clone of the release commit with
-an empty build folder, on 8 threads with the sign-off command at ``-j 4``. It
-builds the layout from the RTL, signs the final database off, and runs every
-project script on that database (``make targets``, ``make views-check``,
-``make exceptions``, ``make scan-shift``, ``make fourstate``, ``make
-fourstate-netlist``, ``make gatesim``, ``make idle-power``, ``make
-purge-check`` and ``make port-arcs``). Figures marked r7 come from the
-release run of 1.4, a layout of nearly the same netlist, and were not taken
-again.
+These notes describe release 1.5, commit cd28f19. Every figure in them
+comes from run r9, the release run of 1.5, unless another run is named with
+it. Run r9 is ``make signoff`` from a clean clone of the release commit with
+an empty build folder, on 8 threads with the sign-off command at ``-j 4``
+under the release bars. It builds the layout from the RTL, signs the final
+database off, and runs every project script on that database (``make
+targets``, ``make views-check``, ``make exceptions``, ``make scan-shift``,
+``make fourstate``, ``make fourstate-netlist``, ``make gatesim``, ``make
+idle-power``, ``make purge-check`` and ``make port-arcs``). Figures marked
+r8 come from the run of commit c623f2c that renewed the sign-off record;
+its final DEF and netlist are byte-identical to r9's, and its sign-off
+figures equal r9's but for coverage, mutants and the RTL proof, which
+record 017 lists. Figures marked 1.5 build come from the project's
+scripts run on the working build of c623f2c, whose final DEF is also
+byte-identical. Figures marked r7 come from the release run of 1.4, a
+layout of nearly the same netlist, and were not taken again.
 
-Sign-off of r8 ran without the release bars, because ``signoff/pending``
-still listed the 80 ps setup goal of 1.4 when it started. On the 1.5 layout
-sign-off's timing gives a worst setup slack of +82.1 ps (``func``, SS),
-which meets that goal, and a worst hold slack of +32.9 ps at SS and +12.9 ps
-at FF in both modes (r8). It ended SIGNOFF FAIL, not signed off, with 26 checks
-passed and the goals check failed only because that pending row no longer
-failed. The row is removed in this release. Lock, frozen, antenna, rebuilt,
-levels and faults had nothing to judge, and record wrote the figures of the
-run (``--record``). No run under the release bars was made on 1.5.
+In r9 the sign-off command gave SIGNOFF PASS under the release bars, with
+28 checks passed and an empty pending list; lock, frozen, antenna, rebuilt,
+levels and faults had nothing to judge there, and the lock check passed
+alone beside the locked copy (record 017). On the 1.5 layout sign-off's
+timing gives a worst setup slack of +82.1 ps (``func``, SS) and a worst
+hold slack of +32.9 ps at SS and +12.9 ps at FF in both modes.
 What sign-off and the project's checks left out is listed under What was not
 checked.
 
@@ -199,7 +199,7 @@ of that gate as it bounds the capture flops', to 116 ps plus 0.9 times the
 delay of the enable path. At SS the clock pins of the lane gates are reached
 at 72.1 to 88.9 ps on ``fclk_m2s`` and 64.5 to 79.1 ps on ``fclk_s2m``,
 earliest early to latest late arrival (r7, ``make targets``, not taken again
-in r8). The tree, its
+for 1.5). The tree, its
 budgets and the bound are described in Clocks, resets and constraints
 (section Clock trees).
 
@@ -571,7 +571,7 @@ extraction.
 On the 1.5 layout sign-off's worst ``func`` setup path at SS runs from
 ``u_parser_m2s.count_slip`` to ``u_event_unit.u_counters.counters[287]``,
 and the next from ``u_tracker.u_req_table.pair_set_q[7]`` to
-``u_tracker.u_req_table.valid_q[932]`` (r8). With the finish stage's
+``u_tracker.u_req_table.valid_q[932]`` (r9). With the finish stage's
 extraction the order is the other way round (see record 016). The worst
 hold path at SS runs from ``u_parser_m2s.stage1_data[16]`` to
 ``u_parser_m2s.stage2_line[29]``, and at FF from
@@ -585,7 +585,7 @@ hold path at SS runs from ``u_parser_m2s.stage1_data[16]`` to
      - Parasitics
      - Setup
      - Hold
-   * - sign-off's timing check (r8)
+   * - sign-off's timing check (r9)
      - sign-off's own extraction
      - +82.1
      - +32.9
@@ -596,7 +596,7 @@ hold path at SS runs from ``u_parser_m2s.stage1_data[16]`` to
 
 The targets are judged by the sign-off figures. The forwarded clocks, timed
 at 980 ps, keep +283.3 ps (``fclk_m2s``) and +331.3 ps (``fclk_s2m``) of
-setup slack at SS in sign-off (r8).
+setup slack at SS in sign-off (r9).
 
 In the 1.5 build the worst setup of every clock is 3.01 to 3.02 ps lower from
 the views than on the routed database at TT, and 4.20 ps lower at FF, except
@@ -838,7 +838,7 @@ Idle standard-cell power is 12.7% of full load, within the requirements' 15%.
 The clock gating that brings it there is described in record 009, clock
 gating for idle power, and the changes that lower the full-load figure of
 1.3 in record 014, full-load power on a new layout. Sign-off's own power
-check on the workload run passed in r8, with the specified 1.5 mW per SRAM
+check on the workload run passed in r9, with the specified 1.5 mW per SRAM
 added to the SRAM views. Its method and window differ from the table's. Both
 run the forwarded clocks at 1,000 ps, while ``func`` times them at 980 ps.
 
@@ -848,7 +848,7 @@ IR drop
 Sign-off's static IR analysis feeds each rail at its 13 M7 block pins, and
 every pin is a source over its whole length, from y = 1.071 to 272.169 um.
 The cells draw the workload's power at TT, with 1.5 mW per SRAM added,
-In r8 the worst drop is 0.43% on VDD (2.98 mV) and 0.48% on VSS
+In r9 the worst drop is 0.43% on VDD (2.98 mV) and 0.48% on VSS
 (3.35 mV).
 
 The drops of the block and of the chip's grid add, so the requirements' 2%
@@ -856,17 +856,15 @@ per rail is shared out between them. The block takes 1.0% of each rail
 (7 mV at 0.7 V) and leaves 1.0% to the chip's grid down to the block's M7
 pins. The block's share covers the worst figure seen on this grid with a
 margin of a fifth. That figure was 0.80% on the earlier layout f2, 0.73% in
-releases 1.1 and 1.2, 0.44% in r6 (1.3), 0.45% in r7 (1.4) and 0.48% in r8
+releases 1.1 and 1.2, 0.44% in r6 (1.3), 0.45% in r7 (1.4) and 0.48% in r9
 (1.5).
 
 The figure moves with the layout, because the worst node is a single busy
-cell at a row end beside a macro. In r7 (1.4) the worst VDD node, 3.12 mV, was the
-M1 supply pin of clock buffer ``clkbuf_3_0__f_fclk_m2s`` at x = 43.79 um,
-y = 184.41 um, at the east end of a row of the west band beside the SRAM
-``u_tracker.u_req_table.u_way1.u_ram``. The worst VSS node, 3.10 mV, was that
-of clock buffer ``clkbuf_leaf_12__018537_`` at x = 43.69 um, y = 102.06 um,
-beside ``u_tracker.u_shadow_table.u_way0.u_ram``. The worst nodes of r8 were
-not located. The figures rest on the SRAM estimate and are static only.
+cell at a row end beside a macro. In r9 both rails' worst nodes are at
+clock buffer ``clkbuf_leaf_1_core_clk`` (BUFx12f, placed at x = 43.31 um,
+y = 227.88 um), at the east end of a row of the west band beside the SRAM
+``u_tracker.u_req_table.u_way0.u_ram``: 2.98 mV on VDD at (43.794,
+228.15) um and 3.35 mV on VSS at (43.794, 227.88) um. The figures rest on the SRAM estimate and are static only.
 
 Timing exceptions
 =================
@@ -878,7 +876,7 @@ covers, and for case analysis, the cell inputs that the port drives through its
 buffers. Each ``set_max_delay -ignore_clock_latency`` of a crossing has a
 ``set_false_path -hold`` over the same paths. The path exceptions cover 752
 endpoints in ``func`` and 710 in ``shift``, 1,462 in all. Sign-off's
-exceptions check passed its three items in r8.
+exceptions check passed its three items in r9.
 ``hresetn`` has no exception in ``func``.
 
 .. list-table::
@@ -1037,17 +1035,17 @@ What was not checked
 ====================
 
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no devices (r8).
+  cells' pins and extracted no devices (r9).
 - Sign-off's DRC deck ran on 79 of the die's 392 windows and found no
   violation. It left 42,876 markers in 12 rules that stock blocks also break,
-  which it does not judge (r8, against 42,857 in r7). The rest of the block
+  which it does not judge (r9, against 42,857 in r7). The rest of the block
   was not checked by the deck.
 - The SRAMs have typical views only. Every timing figure through an SRAM, the
   SRAM power and the IR drop are estimates.
 - The kit has no antenna rules, so sign-off's antenna check had nothing to
-  judge (r8).
-- Sign-off's comparison of the final netlist with the RTL proves 53,845 of
-  its 54,298 compare points (r8). The other 453 rest on 20,000 random cycles,
+  judge (r9).
+- Sign-off's comparison of the final netlist with the RTL proves 54,042 of
+  its 54,298 compare points (r9). The other 256 rest on 20,000 random cycles,
   which found no difference, starting with the parsers' CRC registers. The
   comparison holds ``scan_en`` at 0 and leaves ``scan_out`` out.
 - The timing models cover ``func`` only and were checked against the routed
@@ -1064,7 +1062,7 @@ What was not checked
 - With the design's own bench, sign-off's mutants check catches 29 of the 30
   mutants of the all-module draw (96.7%, release bar 85%) and 18 of the 20 of
   the control draw (90.0%, release bar 70%), and it proved one more of the
-  all-module draw and two more of the control draw equivalent (r8). The one
+  all-module draw and two more of the control draw equivalent (r9). The one
   mutant of the all-module draw that this bench misses is the counter
   mutant, which the ``ndr_count`` run of the extra bench catches (100% with
   the extra bench), but the release bars count the design's own bench only.
